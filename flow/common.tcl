@@ -345,18 +345,28 @@ proc write_clock_report { path } {
       set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
       set worst 0.0
       set worst_pin ""
+      set outside {}
       dict for {pin time} $times {
-        if { [dict exists $port_registers [get_full_name [$pin instance]]] \
-          && abs($time - $mean) > abs($worst) } {
+        set register [get_full_name [$pin instance]]
+        if { ![dict exists $port_registers $register] } {
+          continue
+        }
+        if { abs($time - $mean) > abs($worst) } {
           set worst [expr { $time - $mean }]
           set worst_pin [get_full_name $pin]
+        }
+        if { abs($time - $mean) > $window } {
+          lappend outside [format "    %-48s %+7.1f ps  %s" $register [expr { $time - $mean }] \
+            [dict get $port_registers $register]]
         }
       }
       puts $stream [format "%-8s %-6s %5d %8.1f %8.1f %8.1f %+8.1f  %s" $clock $corner \
         [llength $values] $mean [tcl::mathfunc::min {*}$values] \
         [tcl::mathfunc::max {*}$values] $worst $worst_pin]
-      if { abs($worst) > $window } {
-        puts $stream [format "  %s is outside the %.1f ps window" $worst_pin $window]
+      if { [llength $outside] > 0 } {
+        puts $stream [format "  %d port registers outside the %.1f ps window" [llength $outside] \
+          $window]
+        puts $stream [join $outside \n]
       }
     }
   }
