@@ -24,6 +24,20 @@ global_connect
 check_placement -verbose
 check_keepout
 
+# Net names
+# insert_buffer names a new net after its buffer, and Yosys reads nets and cells of a netlist
+# in one namespace, so it refuses the written netlist. Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] != "NULL" } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 check_endpoints
 check_supplies
 check_macros
