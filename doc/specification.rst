@@ -407,6 +407,12 @@ standard cells, 53% starting utilization of macros and cells gives a core of
 about 67,700 um2, or about 291 x 233 um at 1.25:1 with the long side east to
 west. The outline is fixed at RTL freeze from the first synthesis.
 
+The RTL is frozen at commit 0d9a90c. The outline at freeze is a die of
+291.816 x 234.360 um (68,390 um2) around a core of 287.496 x 230.040 um,
+53.01% utilized by macros and cells at the start of placement, as the first
+routed run (run 005) built it. After freeze an RTL change needs a reason from
+a report, a review or a failing test.
+
 Data enters on the west and leaves on the south, and the pointer store takes
 most of the area, so the floorplan has three regions:
 

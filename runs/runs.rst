@@ -59,3 +59,43 @@ only where the run measured them.
      - not run
      - 7,158
      - 49,591
+   * - :doc:`005_first_gds`
+     - 2ff33d7 (RTL of 0d9a90c)
+     - clock tree
+     - +8.3
+     - 0
+     - -39.3 (FF, func)
+     - not run
+     - not run
+     - 7,281
+     - 50,363
+   * - :doc:`005_first_gds`
+     - 2ff33d7 (RTL of 0d9a90c)
+     - global route
+     - -12.0
+     - -12.0
+     - -40.1 (FF, func)
+     - 0
+     - not run
+     - 7,313
+     - 50,671
+   * - :doc:`005_first_gds`
+     - 2ff33d7 (RTL of 0d9a90c)
+     - GDS
+     - +19.4
+     - 0
+     - -37.3 (FF, func)
+     - 0
+     - 0 router markers
+     - 7,313
+     - 50,671
+   * - :doc:`006_first_signoff`
+     - 2ff33d7 (RTL of 0d9a90c)
+     - sign-off, both modes
+     - +21.6
+     - 0
+     - -18.1 (SS)
+     - 0
+     - 0 (144 of 720 windows)
+     - 7,313
+     - 50,671

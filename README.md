@@ -12,59 +12,67 @@ OpenROAD stages.
 
 ![Placed block, run 001](runs/layout.png)
 
-The block is **not signed off**. It has been placed, given a clock tree and
-routed globally, but detailed routing has not yet finished in a run, so there
-is no GDS and no full sign-off run.
+The block is **not signed off**. It has been taken from the RTL to a routed
+GDS (run 005) and the full sign-off ran on it in both modes (run 006):
+SIGNOFF FAIL, with the checks `rtl`, `slack`, `clocks` and `electrical`
+failing and every miss listed in `signoff/pending`.
+
+RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
+needs a reason from a report, a review or a failing test. The outline at
+freeze, from 53% starting utilization of the first synthesis, is a die of
+291.816 x 234.360 um (`die_area_um2` 68,390) around a core of 287.496 x
+230.040 um, as run 005 built it and sign-off measured it in run 006.
 
 ## Targets and results
 
-Figures come from run 001 (commit a2d5f55) and run 003 (the flow of commit
-ac9014d on the RTL of a2d5f55), both in `runs/`. The throughput figures are
-from the bench's `+test=workload` run on the RTL at commit 0d9a90c.
+Figures come from run 005 (the flow of commit 2ff33d7 on the RTL of 0d9a90c)
+and its sign-off run 006, both in `runs/`, unless the row names another run.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, WNS >= 0 | -20.3 ps placed, +23.3 ps after the tree, +15.0 ps at global route (func, run 003) | open, not routed |
-| Hold at FF | >= 0 | -61.4 ps at global route after repair (run 003) | open |
-| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,040 at `BAND = 15` | met |
-| Outline | 1.25:1 at 53% starting utilization | 287.5 x 230.0 um core, 1.2498:1, 52.89% | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +21.6 ps (sign-off, func, SS) | met |
+| Hold at SS, TT and FF, both modes | >= 0 | -18.1 ps at SS (1 endpoint), -12.9 ps at FF (4 endpoints) | missed |
+| Port registers near the mean clock arrival | 56.1 ps | 94.1 ps at SS, 243 of 402 registers over | missed |
+| Clock slew at TT | 60 ps | 88.4 ps on 30 pins | missed |
+| Slew, capacitance, port buffers | Liberty and SDC limits | one tie cell with 153 loads (7.5 ns), 33 unbuffered inputs | missed |
+| Final netlist against the RTL (`rtl`) | every register matches | 190 of 6,726 registers differ, cause not found | missed |
+| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,835 (sign-off), 50,671 placed | met |
+| Outline | 1.25:1 at 53% starting utilization | 287.5 x 230.0 um core, 1.2498:1, 53.01% | met, frozen |
 | Column period (`bench_column_cycles`) | 160 cycles | 146 | met |
 | Frame with trace-back (`bench_frame_cycles`) | 80,000 cycles | 71,177 | met |
 | Trace-back step (`bench_traceback_step_cycles`) | 4 cycles | 2 | met |
-| SLVT share of cells | at most 25% | 19.8% at synthesis, 14.7% placed | met so far |
-| Keep-out, pin sides, macro orientation | specification | `check_floorplan.tcl` passes 10 of 10 | met at placement |
-| Scan | 16 balanced chains | 16 chains of 413 or 414 flops, 3 lockup latches, 13,248 bits flushed on the placed database | met at placement |
-| No unknown control output after reset | four-state simulation | `make check-xprop` passes (413 cycles) | met on the RTL |
-| Static IR drop, func and shift | 2.5% per rail | not run | open |
-| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 60.4% of nets, 130 of 200 endpoints (run 004) | missed |
-| Stage setup margins | 15%, 8%, 5%, 3% of the period, shown to cover | +19.9, -20.3, +23.3, +15.0 ps (`make margins`) | open |
-| DRC, LVS, antennas | no marker beyond a stock block's | not run | open |
+| SLVT share of cells | at most 25% | 13.8% on the final database | met |
+| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 on the final database | met |
+| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on the final database | met |
+| No unknown control output after reset | four-state simulation | `make check-xprop` passes | met |
+| Static IR drop, func | 2.5% per rail | 1.13% (sign-off, 72.5 mW with the SRAMs' assumed power) | met |
+| Static IR drop, shift | 2.5% per rail | not measured yet | open |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches | met |
+| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 60.8% of nets, 134 of 200 endpoints | missed |
+| Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +43.6, -35.2, +20.3, -31.4 ps, all covered (`make margins`) | met on run 005 |
+| Routing, DRC, LVS | no marker beyond a stock block's | 0 router markers, DRC passes on 144 of 720 windows, LVS passes (metal traced to pins) | met |
 
 ## Open items
 
-- Detailed routing, fill, GDS and the full sign-off run in both modes are the
-  next work. The flow must be run again from synthesis first, because the
-  placed and routed databases of runs 001 and 003 predate two RTL changes
-  (the trace-back skid register and the `res_tlast` reset).
-- Hold is not met after the tree and global-route repairs (-61.4 ps at FF),
-  and one port register of `clk` lies 30.7 ps from the mean arrival at SS
-  against sign-off's 30 ps.
-- The register reset reached the AXI4-Lite ready gates behind its fan-out
-  buffers (-20.3 ps at placement); repair after the tree brought the reset
-  paths positive.
-- Five mutants survive the bench while both bars pass (28 of 30 and 17 of
-  20 caught): the odd prefix SRAM's write enable stuck at 1, the reader's
-  `holdoff[1]`, `seeking_next` and `frame_begin` terms, and the trace-back's
-  `last_sent` as the condition that clears `busy`. We found no port
-  behaviour that they change (the stuck write enable writes a word only
-  after it has been read, and the reader itself waits for the frame event
-  that `busy` also follows), but this rests on reading, not on a proof, and
-  each still needs a test or a proof.
-- The per-layer RC fit misses both targets on a scratch detailed route of
-  run 003 (run 004): 60.4% of nets within 15% and 130 of 200 endpoints within
-  30 ps. The stages do not yet use the fitted values.
-- The own rows in `signoff/pending` list the stage margins, the RC fit and
-  shift-mode IR drop.
+- Every failing sign-off item is in `signoff/pending` with its figure. Hold
+  needs a scripted ECO on the routed database. The port-register skew and the
+  clock slew need a changed clock tree (delays ahead of the early
+  `disp_tdata` leaves, repeaters that keep to their leaf's own net). The tie
+  cell needs tie fan-out repair in the flow, and the AXI4-Lite inputs need
+  port buffers. The `rtl` mismatch on the recursion lanes' `best_of_four`
+  registers is not yet understood; the bench passes on both netlists and
+  `equiv` passes.
+- The flow's own reports load both corners in one session, and there the
+  register clock's capture path at FF takes SS delays, which shows hold
+  misses at the AXI4-Lite outputs that sign-off does not see. Repair still
+  works on them.
+- Shift-mode IR drop has a script (`make shift-ir`) that was not run on this
+  database, so it has no figure yet.
+- DRC ran on 144 of the die's 720 windows, as sign-off draws them.
+- The function checks of run 006 ran on a testbench with uncommitted
+  additions. Five mutants still survive (28 of 30 and 17 of 20 caught).
+- The per-layer RC fit misses both targets; the stages do not use the
+  fitted values.
 
 ## Layout of the repository
 
@@ -98,6 +106,12 @@ It runs the model's own tests, `signoff run signoff/stixel.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 the floorplan, scan and SLVT checks, and `signoff run --early` on the placed
 database. It takes about 15 minutes on 8 cores.
+
+`make signoff` builds the level from the checkout to GDS, runs `signoff run
+signoff/stixel.toml` in both modes and then the project's own scripts (scan
+flush, four-state simulation, floorplan and SLVT checks on the final
+database, shift-mode IR drop, RC fit and check, stage margins). Each step
+runs, and the target fails if any failed.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `finish` and `gds` (each stage runs again only when the content of
