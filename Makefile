@@ -209,3 +209,37 @@ rc-check:
 
 margins:
 	python3 scripts/stage_margins.py $(FLOW_BUILD)/reports
+
+# Shift-mode IR drop
+# Sign-off judges IR drop on the functional workload only. The shift mode's drop comes from
+# the activity of a scan shift simulation on the final netlist.
+.PHONY: shift-ir
+shift-ir: DB ?= $(RESULTS)/6_final.odb
+shift-ir: SPEF ?= $(RESULTS)/6_final.spef
+shift-ir:
+	SHIFT_IR_DIR=$(BUILD)/shift_ir FLOW_HOME=$(FLOW_HOME) TECH_TCL=$(TECH_TCL) \
+	  scripts/shift_ir.sh $(DB) $(SPEF)
+
+# Sign-off
+# The whole level from this checkout to GDS, then every sign-off check in both modes and the
+# project's own scripts on the final database. Every step runs, and the target fails if any
+# of them failed; each prints its own verdict.
+SIGNOFF_OUT := $(BUILD)/signoff/stixel
+
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	for step in signoff-full check-scan check-xprop check-final shift-ir rc-fit rc-check margins; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-full check-final
+signoff-full: $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+
+check-final: $(RESULTS)/6_final.odb
+	REQUIRE_SCAN=1 FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TECH_TCL=$(TECH_TCL) \
+	  openroad -no_init -exit -db $< scripts/check_floorplan.tcl
+	openroad -no_init -exit -db $< scripts/check_vt_share.tcl
