@@ -351,6 +351,8 @@ module stixel_tb;
   logic [31:0] beat_random = 32'h0bad_5eed;
   logic [31:0] foot_random = 32'h5eed_0bad;
   logic [31:0] result_random = 32'h600d_f00d;
+  logic [31:0] idle_beat_random = 32'h1d1e_beef;
+  logic [31:0] idle_foot_random = 32'hbeef_1d1e;
 
   // Handshake logs
   int beat_accepts = 0;
@@ -447,6 +449,14 @@ module stixel_tb;
         disp_tlast <= last;
       end
     end
+
+    // Idle payload, which the design must ignore
+    if (!present) begin
+      idle_beat_random = xorshift(idle_beat_random);
+      disp_tdata <= {4{idle_beat_random, ~idle_beat_random}};
+      disp_tuser <= idle_beat_random[7:0];
+      disp_tlast <= idle_beat_random[8];
+    end
     disp_tvalid <= present;
   end
 
@@ -515,6 +525,10 @@ module stixel_tb;
         present = 1'b1;
         foot_data <= make_foot(int'(foot_plan.scene), foot_column, foot_number);
       end
+    end
+    if (!present) begin
+      idle_foot_random = xorshift(idle_foot_random);
+      foot_data <= idle_foot_random;
     end
     foot_valid <= present;
   end
@@ -1712,6 +1726,8 @@ module stixel_tb;
     beat_random = xorshift(test_random ^ 32'h0bad_5eed);
     foot_random = xorshift(test_random ^ 32'h5eed_0bad);
     result_random = xorshift(test_random ^ 32'h600d_f00d);
+    idle_beat_random = xorshift(test_random ^ 32'h1d1e_beef);
+    idle_foot_random = xorshift(test_random ^ 32'hbeef_1d1e);
     for (int scene = 0; scene < CASE_COUNT; scene++)
       if (case_word(scene, 6) != CASE_MARK) fail($sformatf("case %0d is missing from tests/cases", scene));
     check_pixels();
