@@ -243,7 +243,10 @@ if { [llength $quiet] > 0 } {
 
 # Power
 # Each SRAM also draws its assumed 2 or 1 mW, as sign-off's macro_mw adds it, though its chip
-# enable stays low in shift. The solver is given the sum for those instances.
+# enable stays low in shift. OpenROAD 26Q2's solver adds a power set with
+# set_pdnsim_inst_power to the timer's own for that instance, so it is given the assumed part
+# alone. The total power that analyze_power_grid prints then lacks the SRAMs' Liberty part;
+# the figure that counts is ours.
 report_power -digits 4 > $::env(SHIFT_OUT)/power.rpt
 set macro_mw [dict create fakeram7_256x256 2.0 fakeram7_128x64 1.0]
 set total 0.0
@@ -255,8 +258,9 @@ foreach inst [sta::network_leaf_instances] {
   set watts [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
   set master [get_property $inst ref_name]
   if { [dict exists $macro_mw $master] } {
-    set watts [expr { $watts + [dict get $macro_mw $master] / 1e3 }]
-    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power $watts
+    set assumed [expr { [dict get $macro_mw $master] / 1e3 }]
+    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $inst] getName] -power $assumed
+    set watts [expr { $watts + $assumed }]
     dict incr sram_count $master
   }
   set total [expr { $total + $watts }]

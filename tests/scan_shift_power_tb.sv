@@ -139,10 +139,11 @@ module scan_shift_power_tb;
 
     #2.5;
     $dumpfile(dump_path);
+    // Two levels, for the cells' pins: OpenROAD 26Q2's read_vcd matches pins, not nets.
     $dumpvars(2, dut);
     $dumpvars(0, window_end);
-    $display("dump starts at %0t ns after %0d shift cycles (longest chain %0d)", $time, shifted,
-             longest);
+    $display("dump starts at %0.1f ns after %0d shift cycles (longest chain %0d)", $realtime,
+             shifted, longest);
 
     repeat (window) begin
       @(negedge clk);
@@ -155,7 +156,7 @@ module scan_shift_power_tb;
     #2.5;
     window_end = 1'b1;
     #1;
-    $display("dump ends at %0t ns after %0d cycles", $time - 1, window);
+    $display("dump ends at %0.1f ns after %0d cycles", $realtime - 1, window);
     $display("SHIFT DUMP DONE");
     $finish;
   end
