@@ -46,7 +46,7 @@ and its sign-off run 006, both in `runs/`, unless the row names another run.
 | Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on the final database | met |
 | No unknown control output after reset | four-state simulation | `make check-xprop` passes | met |
 | Static IR drop, func | 2.5% per rail | 1.13% (sign-off, 72.5 mW with the SRAMs' assumed power) | met |
-| Static IR drop, shift | 2.5% per rail | not measured yet | open |
+| Static IR drop, shift | 2.5% per rail | 0.33% VDD, 0.34% VSS at 35.2 mW (`make shift-ir` on run 005, own script, estimate with the SRAMs' assumed power) | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches | met |
 | Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 60.8% of nets, 134 of 200 endpoints | missed |
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +43.6, -35.2, +20.3, -31.4 ps, all covered (`make margins`) | met on run 005 |
@@ -66,11 +66,14 @@ and its sign-off run 006, both in `runs/`, unless the row names another run.
   register clock's capture path at FF takes SS delays, which shows hold
   misses at the AXI4-Lite outputs that sign-off does not see. Repair still
   works on them.
-- Shift-mode IR drop has a script (`make shift-ir`) that was not run on this
-  database, so it has no figure yet.
+- Shift-mode IR drop comes from our own script (`make shift-ir`): a static
+  solve at TT from a 300-cycle random scan load, with no dynamic drop, one
+  seed, and the SRAMs at their assumed power. Sign-off does not judge it.
 - DRC ran on 144 of the die's 720 windows, as sign-off draws them.
-- The function checks of run 006 ran on a testbench with uncommitted
-  additions. Five mutants still survive (28 of 30 and 17 of 20 caught).
+- The function checks of run 006 ran on an earlier working copy of the
+  testbench, since committed. Five mutants still survive (28 of 30 and 17 of
+  20 caught); the testbench notes give, for each, what it changes, from
+  reading and traces, not from a proof.
 - The per-layer RC fit misses both targets; the stages do not use the
   fitted values.
 
