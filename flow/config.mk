@@ -18,6 +18,10 @@ include $(PROJECT_ROOT)/build/tech/tech.mk
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/stx_pkg.sv \
   $(filter-out %/stx_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers rather than memories. Memory inference named the registers
+# of an array by memory half and flat bit (best_of_four[1][100]), names that collide with the
+# RTL's word and bit, and the sign-off comparison with the RTL then paired the wrong registers.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # Mapping
 # The stock full-adder map and the generic ABC pass inside synth leave slow adders at this
