@@ -110,19 +110,26 @@ $(RESULTS)/5_3_grt.odb: $(FLOW_BUILD)/stamps/route
 $(RESULTS)/5_4_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route)
 
-$(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_4_route.odb FORCE
+$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_4_route.odb FORCE
+	$(call stamp,flow/eco.tcl $(COMMON_TCL) $<)
+
+$(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
+	$(call run_stage,eco)
+
+$(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
 	$(call stamp,flow/finish.tcl $(COMMON_TCL) $<)
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(FLOW_BUILD)/stamps/finish
 	$(call run_stage,finish)
 
-.PHONY: floorplan pdn scan place cts route finish gds ci-flow
+.PHONY: floorplan pdn scan place cts route eco finish gds ci-flow
 floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 scan: $(RESULTS)/4_scan.odb
 place: $(RESULTS)/5_place.odb
 cts: $(RESULTS)/5_2_cts.odb
 route: $(RESULTS)/5_4_route.odb
+eco: $(RESULTS)/5_5_eco.odb
 finish: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 

@@ -94,7 +94,7 @@ proc read_mode { mode } {
 
 proc check_endpoints { } {
   utl::teeStringBegin
-  check_setup -unconstrained_endpoints -no_clock -loops
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops
   set log [utl::teeStringEnd]
   if { [regexp {unconstrained endpoint|unclocked|combinational loop} $log] } {
     utl::error FLW 2 "timing is incomplete: [string trim $log]"
@@ -309,7 +309,24 @@ proc clock_buffers { net counts } {
 
 # Clock arrivals at the registers, as the sign-off SDC procedures measure them for the port budgets,
 # and how far the registers on port paths lie from their clock's mean
-proc write_clock_report { path } {
+# The register clock gate, found by its instance name as the constraints find it. Its enable
+# comes from reg_phase through the port's buffer.
+proc register_clock_gate { } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] \
+      && [regexp {reg_clock[./]gate[./]gate$} [string map {\\ {}} [$inst getName]]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 41 "expected one register clock gate, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Registers on port paths: {register port}
+proc port_registers { } {
   set port_registers [dict create]
   foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -329,6 +346,11 @@ proc write_clock_report { path } {
       dict set port_registers [get_full_name [$pin instance]] $name
     }
   }
+  return $port_registers
+}
+
+proc write_clock_report { path } {
+  set port_registers [port_registers]
 
   set stream [open $path w]
   puts $stream [format "%-8s %-6s %5s %8s %8s %8s %8s  %s" clock corner sinks mean_ps min_ps \

@@ -47,17 +47,7 @@ foreach iterm $sram_clocks {
 # gives the fast corner the slow latency up to that pin, which stays small only while the gate
 # sits near the root. The gate leaves the net here and is fed from the root once the tree
 # stands.
-set phase_net [[$block findBTerm reg_phase] getNet]
-set register_gate ""
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] \
-    && [[$inst findITerm ENA] getNet] == $phase_net } {
-    set register_gate $inst
-  }
-}
-if { $register_gate == "" } {
-  utl::error FLW 41 "no clock gate is enabled by reg_phase"
-}
+set register_gate [register_clock_gate]
 [$register_gate findITerm CLK] disconnect
 
 # Tree
@@ -72,8 +62,8 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
 # Root at the pin
 # The tree's root buffer stands at the middle of its sinks, and the port's BUFx2 drive would
 # reach it over 100 um with a 350 ps edge. A buffer at the pin drives that trunk and, through
-# one more buffer, the register clock gate. That buffer lets the gate sample reg_phase about
-# 30 ps later, since the gate's edge comes some 430 ps before the registers' mean, from which
+# two more buffers, the register clock gate. They let the gate sample reg_phase about
+# 70 ps later, since the gate's edge comes some 430 ps before the registers' mean, from which
 # reg_phase's budget counts. The resizer's own repair of the trunk would use SLVT buffers, so
 # the tree is built without it.
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -90,10 +80,14 @@ set root_net [[[[lindex [[$clock_port getNet] getITerms] 0] getInst] getFirstOut
 # pin only now.
 $register_gate setLocation [expr { $pin_x - [[$register_gate getMaster] getWidth] }] $root_y
 [$register_gate findITerm CLK] connect $root_net
-insert_buffer -buffer_cell $tree_buffer -buffer_name register_gate_clock \
-  -net_name register_gate_clock \
-  -load_pins [get_pins [string map {\\ {}} [[$register_gate findITerm CLK] getName]]] \
-  -location [microns [expr { $pin_x - 2000 }] $root_y]
+# Two buffers in series: with one, the gating check on reg_phase (review item R4) missed by
+# 23 ps after the tree once reg_phase drove the gate straight from its pin.
+for { set step 1 } { $step <= 2 } { incr step } {
+  insert_buffer -buffer_cell $tree_buffer -buffer_name register_gate_clock \
+    -net_name register_gate_clock_net \
+    -load_pins [get_pins [string map {\\ {}} [[$register_gate findITerm CLK] getName]]] \
+    -location [microns [expr { $pin_x - 2000 * $step }] $root_y]
+}
 
 set ::clock_tree_built 1
 read_mode func
@@ -248,6 +242,119 @@ while { [mean_clock_arrival reg_clk SS] < [mean_clock_arrival clk SS] - 15.0 } {
     utl::error FLW 42 "reg_clk is still early after $chain buffers"
   }
 }
+
+# Clock edges
+# A clock gate of the smallest size drives its leaf net and the repeaters on it with edges of
+# up to 90 ps at TT, over the 60 ps that the specification allows at clock pins. Where a clock
+# pin's edge at SS passes 80 ps, the cell that drives its net is sized up, gates and buffers
+# alike, one step a round, all but the register clock gate.
+set ladders [list]
+foreach sizes {{ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {BUFx4 BUFx8 BUFx12 BUFx16f}} {
+  lappend ladders [lmap size $sizes { string map [list ICGx1 $size BUFx4 $size] \
+    [expr { [string match ICG* $size] ? $::tech_clock_gate : [buffer_named BUFx4_*] }] }]
+}
+proc next_size { master } {
+  foreach ladder $::ladders {
+    set index [lsearch -exact $ladder $master]
+    if { $index >= 0 && $index < [llength $ladder] - 1 } {
+      return [lindex $ladder [expr { $index + 1 }]]
+    }
+  }
+  return ""
+}
+set slew_limit 80.0
+set resized 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set drivers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew <= $slew_limit } {
+      continue
+    }
+    set output [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if { $output == "NULL" } {
+      continue
+    }
+    set driver [$output getInst]
+    dict set drivers [$driver getName] $driver
+  }
+  if { [dict size $drivers] == 0 } {
+    break
+  }
+  set changed 0
+  dict for {name driver} $drivers {
+    set bigger [next_size [[$driver getMaster] getName]]
+    # The register clock gate keeps its cell, by which the constraints find reg_clk.
+    if { $bigger != "" && $driver != $register_gate } {
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
+      incr changed
+    }
+  }
+  incr resized $changed
+  estimate_parasitics -placement
+  if { $changed == 0 } {
+    break
+  }
+}
+
+# Early port registers
+# The tree builder balances leaves only coarsely, and whole leaves of port registers, such as
+# the disparity beat registers, came 70 ps ahead of the mean, against the specification's
+# window of 5% of the period. A leaf whose port registers come more than 25 ps early gets a
+# BUFx4 ahead of its driver, round by round, as long as its latest register stays 25 ps
+# inside the window's far side.
+set delay_buffer [buffer_named BUFx4_*]
+set port_registers [port_registers]
+set delayed 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set latencies [::clock_arrival::latencies]
+  set leaves [dict create]
+  dict for {clock pins} $latencies {
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict set times $pin [sta::time_sta_ui [dict get $corners SS]]
+    }
+    set values [dict values $times]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    set window [expr { max(0.05 * [get_property [get_clocks $clock] period], 30.0) }]
+    dict for {pin time} $times {
+      if { ![dict exists $port_registers [get_full_name [$pin instance]]] } {
+        continue
+      }
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set key [[$driver getInst] getName]
+      if { [dict exists $leaves $key] } {
+        lassign [dict get $leaves $key] inst early late
+        dict set leaves $key [list $inst [expr { min($early, $time) }] \
+          [expr { max($late, $time) }] $mean $window]
+      } else {
+        dict set leaves $key [list [$driver getInst] $time $time $mean $window]
+      }
+    }
+  }
+  set changed 0
+  dict for {key leaf} $leaves {
+    lassign $leaf inst early late mean window
+    if { $early > $mean - 25.0 || $late + 30.0 > $mean + $window - 25.0 } {
+      continue
+    }
+    set input [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A" }]]
+    lassign [$input getAvgXY] ok x y
+    insert_buffer -buffer_cell $delay_buffer -buffer_name clock_delay -net_name clock_delay_net \
+      -load_pins [get_pins [string map {\\ {}} [$input getName]]] \
+      -location [microns [expr { $x - 1000 }] $y]
+    incr changed
+  }
+  incr delayed $changed
+  estimate_parasitics -placement
+  if { $changed == 0 } {
+    break
+  }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -259,6 +366,8 @@ write_clock_report $reports/cts_clock.rpt
 set stream [open $reports/cts_clock.rpt a]
 puts $stream "\nreg_clk delayed by $chain buffers after its gate"
 puts $stream "$split repeaters on long leaf wires"
+puts $stream "$resized clock drivers sized up for clock edges over $slew_limit ps at SS"
+puts $stream "$delayed delay buffers ahead of early port-register leaves"
 close $stream
 
 # Electrical and setup repair in the func mode

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 read_corners
 
-read_db $::env(RESULTS)/5_4_route.odb
+read_db $::env(RESULTS)/5_5_eco.odb
 set ::clock_tree_built 1
 read_mode func
 check_endpoints

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set chain_count 16
-set phase_net [[$block findBTerm reg_phase] getNet]
+set phase_net [[[register_clock_gate] findITerm ENA] getNet]
 set lockup_master [[ord::get_db] findMaster $::tech_lockup_latch]
 
 proc net_driver { net } {
@@ -38,6 +38,26 @@ proc clock_domain { net } {
     return [clock_domain [[$inst findITerm CLK] getNet]]
   }
   return [clock_domain [first_input $inst]]
+}
+
+# A flop is gated when a clock gate other than the register gate lies on its clock path.
+# Such gates' leaf nets reach sinks far apart and arrive late, so chains neither start nor
+# end on their flops where an ungated flop is at hand: the chain ends are port registers,
+# which must arrive near the mean.
+proc clock_gated { net } {
+  global phase_net
+  set driver [net_driver $net]
+  if { $driver == "NULL" } {
+    return 0
+  }
+  set inst [$driver getInst]
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    if { [[$inst findITerm ENA] getNet] == $phase_net } {
+      return [clock_gated [[$inst findITerm CLK] getNet]]
+    }
+    return 1
+  }
+  return [clock_gated [first_input $inst]]
 }
 
 # A flop that samples a port through buffers alone may be a synchronizer's first stage
@@ -98,7 +118,8 @@ foreach inst [$block getInsts] {
   set domain [clock_domain [[$inst findITerm CLK] getNet]]
   set may_end [expr { ![samples_port [[$inst findITerm D] getNet]] \
     && ![string match -nocase *sync* [$inst getName]] }]
-  lappend flops [list $inst $x $y $domain $may_end]
+  set ungated [expr { ![clock_gated [[$inst findITerm CLK] getNet]] }]
+  lappend flops [list $inst $x $y $domain $may_end $ungated]
 }
 
 # Chains
@@ -121,10 +142,33 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [concat [lsearch -all -inline -index 3 $order clk] \
     [lsearch -all -inline -index 3 $order reg_clk]]
 
-  # The last flop drives scan_out, so it must not be a synchronizer's first stage
-  set last [lindex [lsearch -all -index 4 $order 1] end]
-  if { $last == "" } {
+  # The first flop takes scan_in: the southmost ungated flop of the first domain, where
+  # there is one.
+  set first_domain [lindex $order 0 3]
+  set first ""
+  foreach index [lsearch -all -index 5 $order 1] {
+    if { [lindex $order $index 3] == $first_domain } {
+      set first $index
+      break
+    }
+  }
+  if { $first != "" } {
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+  }
+
+  # The last flop drives scan_out, so it must not be a synchronizer's first stage. An
+  # ungated one of the last domain is taken where there is one.
+  set candidates [lsearch -all -index 4 $order 1]
+  if { [llength $candidates] == 0 } {
     utl::error FLW 30 "chain $chain has no flop that may end it"
+  }
+  set last_domain [lindex $order end 3]
+  set last [lindex $candidates end]
+  foreach index [lreverse $candidates] {
+    if { [lindex $order $index 5] && [lindex $order $index 3] == $last_domain } {
+      set last $index
+      break
+    }
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
