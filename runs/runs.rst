@@ -99,3 +99,43 @@ only where the run measured them.
      - 0 (144 of 720 windows)
      - 7,313
      - 50,671
+   * - :doc:`007_ports_tree_eco`
+     - 6deeabf (RTL of 0d9a90c)
+     - synthesis
+     - +17.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,702
+     - 43,970
+   * - :doc:`007_ports_tree_eco`
+     - 6deeabf (RTL of 0d9a90c)
+     - detailed placement
+     - +1.0
+     - 0
+     - not run
+     - 0 (estimate)
+     - not run
+     - 6,606
+     - 46,329
+   * - :doc:`007_ports_tree_eco`
+     - 6deeabf (RTL of 0d9a90c)
+     - clock tree
+     - +3.4
+     - 0
+     - -58.9 (FF, func)
+     - not run
+     - not run
+     - 7,249
+     - 50,960
+   * - :doc:`007_ports_tree_eco`
+     - 6deeabf (RTL of 0d9a90c)
+     - global route
+     - -8.6
+     - -8.6
+     - -60.9 (FF, func)
+     - 0
+     - not run
+     - 7,327
+     - 51,679

@@ -1,0 +1,124 @@
+Port buffers, clock tree and synthesis naming
+=============================================
+
+This run rebuilt the block from the checkout after the machine's build folder
+was found empty, with the RTL of commit 0d9a90c (frozen) and the flow changes
+of commits 97b497e and 6deeabf, 8 threads throughout. It answers the misses
+of run 006 one by one: the ``rtl`` mismatch, the tie cell with 153 loads, the
+unbuffered AXI4-Lite inputs, the port-register skew and chain ends on late
+gated leaves, and the missing hold repair after routing.
+
+The ``rtl`` mismatch: register names from memory inference
+----------------------------------------------------------
+
+``signoff run --only rtl`` on the scan-stage netlist of the old synthesis
+(a configuration copy under ``build/`` pointing at ``4_scan.odb``) failed as
+run 006 had, which placed the cause between the RTL and synthesis::
+
+    FAIL  rtl          5 of 6 items passed, 752 s
+        fail registers: 190 of 6726 registers' next states differ from the RTL:
+             u_recursion.lanes[0].lane_unit.best_of_four[1][0], ...
+        note: 96 registers of the RTL have no partner:
+             u_recursion.data_cost_unit.prefix_delay[7][30], ...
+
+Its ``points.txt`` showed why. Yosys had taken each unpacked array
+(``best_of_four [8]``, ``prefix_delay [8]``) for a memory and, on mapping it
+to flops, named them by memory half and flat bit: the netlist had
+``best_of_four[0][0..103]`` and ``best_of_four[1][0..103]`` where the RTL has
+``best_of_four[0..7][0..25]``. The names ``best_of_four[1][0..25]`` exist on
+both sides but mean different bits, so the check paired the wrong registers.
+Synthesis now reads the RTL with ``--no-implicit-memories``
+(``SYNTH_SLANG_ARGS`` in ``flow/config.mk``), which keeps arrays as registers
+named by flat bit. On the floorplan of that netlist::
+
+    PASS  rtl          7 of 7 items passed, 634 s
+        note: not a full proof: 75 of 23230 compare points rest on 20000
+              random cycles (u_accumulator.lower_sum[1], ...)
+
+The netlist has 43,970 cells against 43,835, and func setup at synthesis is
++17.5 ps against +16.7. The outline, which follows the synthesized area, is
+unchanged: a die of 291.816 x 234.360 um.
+
+Placement: ties and port buffers
+--------------------------------
+
+Three placement runs were needed:
+
+1. ``repair_tie_fanout`` and ``buffer_ports`` after global placement: the
+   stage stopped on 152 unconstrained endpoints, exactly the loads of the 152
+   new tie cells (``axil_bresp[0]``, SRAM ``wd_in`` bits, constant register
+   inputs), which the timer no longer took for constants. The same commands
+   on the unplaced database gave none. Both now run before global placement,
+   which also puts each tie beside its load.
+2. A scan output's buffer put in by ``insert_buffer -net`` on the chain's last
+   flop took that flop's functional loads too, and placed them at the south
+   pins: func setup at placement -121.9 ps through
+   ``scan_port_buffer13305`` on a ``band_cost`` path. A scan output's buffer
+   is now a cell of its own between the flop's net and the port.
+3. With both fixed: func setup at placement +1.0 ps, no overflow at the
+   placement congestion check.
+
+``reg_phase`` keeps no buffer. Its one load is the register clock gate,
+which the tree stage puts beside the pin; the port buffer, sized up by repair
+to a BUFx12f (21.5 fF at the port), cost the gating check (review item R4)
+190 ps (-191.9 ps after the tree).
+
+Clock tree
+----------
+
+Three tree runs:
+
+=========================================  =========  =========  =========
+Figure (flow report, SS)                   A          B          C
+=========================================  =========  =========  =========
+reg_phase buffered                         yes        no         no
+Buffers ahead of the register clock gate   1          1          2
+Setup WNS func (ps)                        -191.9     -23.4      +3.4
+Worst port register from mean (ps)         +54.3      +54.3      +54.3
+Delay buffers ahead of early leaves        23         13         13
+=========================================  =========  =========  =========
+
+In B the R4 path had no wire at all and still missed, as the gate's clock
+arrives 450 ps before the registers' mean, from which ``reg_phase``'s budget
+counts. A second buffer ahead of the gate moves its sampling edge about
+37 ps later; the buffer chain after the gate, which brings ``reg_clk``'s mean
+to ``clk``'s, shrank from 8 to 7 buffers by itself.
+
+The early-leaf delays did what they were for: the port register furthest
+from the mean at SS in the tree's estimate is now a late one,
+``u_traceback.res_tlast`` at +54.3 ps against the window of 56.1 ps, where
+run 005 had ``disp_tdata`` registers 70 ps early. A late register can only be
+advanced, which the stage does not do. The stitch now takes chain ends on
+ungated flops where the strip has one. No clock pin passed 80 ps at SS in
+the estimate, so no clock driver was sized up; whether the routed edges stay
+under the limit is for sign-off to show.
+
+The flow's hold view after the tree (func, SS -35.2 ps, FF -58.9 ps) is
+mostly the AXI4-Lite outputs behind ``reg_rst_n`` and the corner mixing that
+run 005 describes; the route stage's repair and the ECO stage follow.
+
+Global route
+------------
+
+With no overflow (16.4% of the capacity used), func setup at SS was -8.6 ps
+in the flow's report, within the stage's 5% limit for going on to detailed
+routing, and the repair added 594 hold cells in the func view. Three port
+registers of the trace-back (``res_tlast``, ``res_tvalid``, ``skid_valid``)
+stood at +57.3 ps against the window of 56.1 ps, all on one leaf. The flow's
+hold view (func, SS -36.7 ps, FF -60.9 ps) again leads with the AXI4-Lite
+outputs behind ``reg_rst_n``, which the ECO stage meets on extracted wires.
+
+The ECO stage was tried as a scratch variant on this database, with
+placement estimates in place of extraction and without detailed routing:
+incremental global routing works in a fresh session, and it added 1,023 hold
+buffers and routed 2,040 nets again on those estimates. The stage proper
+reads OpenRCX parasitics.
+
+What was not run
+----------------
+
+When this record was written the detailed route of run 007 was still
+running (over two hours, against 100 minutes for run 005), so the ECO stage
+on routed wires, the finishing stage, the sign-off run and the project's own
+scripts on the final database had not run on this flow. The figures of
+run 006 stand for the sign-off until they do.

@@ -15,7 +15,12 @@ OpenROAD stages.
 The block is **not signed off**. It has been taken from the RTL to a routed
 GDS (run 005) and the full sign-off ran on it in both modes (run 006):
 SIGNOFF FAIL, with the checks `rtl`, `slack`, `clocks` and `electrical`
-failing and every miss listed in `signoff/pending`.
+failing and every miss listed in `signoff/pending`. The flow of commit
+6deeabf answers those misses in the flow (run 007: synthesis naming for
+`rtl`, tie and port buffers, clock-tree skew, a post-route hold ECO stage);
+run 007 had reached detailed routing when these figures were written, and
+its sign-off has not run, so the table below still gives run 005 and 006
+wherever it does not name run 007.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
@@ -32,11 +37,11 @@ and its sign-off run 006, both in `runs/`, unless the row names another run.
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +21.6 ps (sign-off, func, SS) | met |
 | Hold at SS, TT and FF, both modes | >= 0 | -18.1 ps at SS (1 endpoint), -12.9 ps at FF (4 endpoints) | missed |
-| Port registers near the mean clock arrival | 56.1 ps | 94.1 ps at SS, 243 of 402 registers over | missed |
+| Port registers near the mean clock arrival | 56.1 ps | 94.1 ps at SS, 243 of 402 registers over (run 006); run 007 at global route, flow estimate: 57.3 ps, 3 registers over | missed |
 | Clock slew at TT | 60 ps | 88.4 ps on 30 pins | missed |
-| Slew, capacitance, port buffers | Liberty and SDC limits | one tie cell with 153 loads (7.5 ns), 33 unbuffered inputs | missed |
-| Final netlist against the RTL (`rtl`) | every register matches | 190 of 6,726 registers differ, cause not found | missed |
-| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,835 (sign-off), 50,671 placed | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | one tie cell with 153 loads (7.5 ns), 33 unbuffered inputs (run 006); run 007 repairs tie fan-out and buffers every switching port but `reg_phase`, not yet judged | missed |
+| Final netlist against the RTL (`rtl`) | every register matches | 190 of 6,726 registers differ (run 006): memory inference had renamed array registers; with `--no-implicit-memories`, `rtl` passes on a synthesis with that setting (`--only rtl` on its floorplan, run 007), final netlist not yet judged | missed |
+| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,835 (sign-off), 50,671 placed; run 007: 43,970, 51,679 at global route | met |
 | Outline | 1.25:1 at 53% starting utilization | 287.5 x 230.0 um core, 1.2498:1, 53.01% | met, frozen |
 | Column period (`bench_column_cycles`) | 160 cycles | 146 | met |
 | Frame with trace-back (`bench_frame_cycles`) | 80,000 cycles | 71,177 | met |
@@ -54,14 +59,26 @@ and its sign-off run 006, both in `runs/`, unless the row names another run.
 
 ## Open items
 
-- Every failing sign-off item is in `signoff/pending` with its figure. Hold
-  needs a scripted ECO on the routed database. The port-register skew and the
-  clock slew need a changed clock tree (delays ahead of the early
-  `disp_tdata` leaves, repeaters that keep to their leaf's own net). The tie
-  cell needs tie fan-out repair in the flow, and the AXI4-Lite inputs need
-  port buffers. The `rtl` mismatch on the recursion lanes' `best_of_four`
-  registers is not yet understood; the bench passes on both netlists and
-  `equiv` passes.
+- Every failing sign-off item of run 006 is in `signoff/pending` with its
+  figure. Run 007 (flow of 6deeabf) changes each cause in the flow:
+  synthesis keeps arrays as registers (the `rtl` mismatch), ties and port
+  buffers come before global placement, chains start and end on ungated
+  flops, BUFx4 delays sit ahead of early port-register leaves, two buffers
+  ahead of the register clock gate keep the `reg_phase` gating check (R4)
+  met, and a new `eco` stage repairs hold on OpenRCX wires after routing.
+  Until run 007 is signed off the rows stay open.
+- Three port registers in the trace-back (`res_tlast`, `res_tvalid`,
+  `skid_valid`) sit 57.3 ps after the mean at global route in run 007,
+  against 56.1 ps. The tree stage delays early leaves but cannot advance a
+  late one.
+- Clock slew: the tree stage sizes up clock drivers where an estimated SS
+  edge passes 80 ps; in run 007 none did, so whether the routed edges meet
+  the 60 ps TT limit (88.4 ps in run 006) is open until sign-off.
+- The post-route ECO stage (`flow/eco.tcl`) has run only as a scratch
+  variant on the global-route database, with placement estimates in place of
+  extraction and without detailed routing (1,023 hold buffers, 2,040 nets
+  routed again globally), which showed that incremental global routing works
+  in a fresh session; it has not yet run on a routed database.
 - The flow's own reports load both corners in one session, and there the
   register clock's capture path at FF takes SS delays, which shows hold
   misses at the AXI4-Lite outputs that sign-off does not see. Repair still
@@ -117,7 +134,7 @@ database, shift-mode IR drop, RC fit and check, stage margins). Each step
 runs, and the target fails if any failed.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
-`route`, `finish` and `gds` (each stage runs again only when the content of
+`route`, `eco`, `finish` and `gds` (each stage runs again only when the content of
 its inputs changes), `make check-scan DB=...`, `check-xprop`, `rc-fit`,
 `rc-check` and `margins`, and `make runs/layout.png` for the picture above,
 made from the placement stage's image with ImageMagick.
