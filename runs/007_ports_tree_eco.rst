@@ -118,7 +118,11 @@ What was not run
 ----------------
 
 When this record was written the detailed route of run 007 was still
-running (over two hours, against 100 minutes for run 005), so the ECO stage
+running: 17,042 violations after the first pass (50 minutes of it), 2,213
+after the second and 1,462 after the third, three hours into the route stage,
+where run 005's whole route stage took 100 minutes and its router reached 0
+in five passes. The cause of the slower convergence has not been looked at.
+So the ECO stage
 on routed wires, the finishing stage, the sign-off run and the project's own
 scripts on the final database had not run on this flow. The figures of
 run 006 stand for the sign-off until they do.

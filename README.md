@@ -18,8 +18,9 @@ SIGNOFF FAIL, with the checks `rtl`, `slack`, `clocks` and `electrical`
 failing and every miss listed in `signoff/pending`. The flow of commit
 6deeabf answers those misses in the flow (run 007: synthesis naming for
 `rtl`, tie and port buffers, clock-tree skew, a post-route hold ECO stage);
-run 007 had reached detailed routing when these figures were written, and
-its sign-off has not run, so the table below still gives run 005 and 006
+run 007's detailed route was still converging when these figures were
+written (1,462 violations after its third pass), and its sign-off has not
+run, so the table below still gives run 005 and 006
 wherever it does not name run 007.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
