@@ -120,6 +120,24 @@ words. Every complete frame that follows is processed exactly as if it had
 come alone after a reset, apart from the configuration registers, which are
 copied afresh at its column 0 foot word.
 
+The block finds a mismatch in the cycle after it takes the foot word or beat
+that causes it, or later if that word or beat still waits in the block for its
+turn. From the next cycle until the next frame starts, ``foot_ready`` is high
+in every cycle in which the block holds no foot word, and ``disp_tready`` in
+every cycle in which it holds no start, whether or not the core has stopped
+the abandoned frame yet. A foot word or beat that is not a start is dropped in
+the cycle after it is taken, so the block drops at most one foot word every
+second cycle and one beat every cycle. A start is held from the cycle after it
+is taken. The next frame starts in the first cycle in which both starts are
+held and their frame numbers agree, but not before the fourth cycle after the
+one that found the mismatch, and by then the core is always idle.
+``disp_tready`` rises again in the third cycle after the frame starts. So when
+the block holds no other word and both starts are offered in time, the
+column 0 foot word is taken in the first cycle after the one that found the
+mismatch, the frame starts in the fourth and its second beat is taken in the
+seventh. A core reset acts in the same way, with the first core cycle after
+``rst_n`` rises in place of the cycle that found the mismatch.
+
 Registers
 ---------
 

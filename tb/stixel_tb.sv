@@ -246,6 +246,8 @@ module stixel_tb;
   int record_scene [MAX_RECORDS];
   int record_start [MAX_RECORDS];
   int record_column_cycle [MAX_RECORDS];
+  int record_foot_cycle [MAX_RECORDS];
+  int record_second_cycle [MAX_RECORDS];
   bit record_synced [MAX_RECORDS];
   bit sync_broken = 1'b1;
   int record_count = 0;
@@ -269,10 +271,16 @@ module stixel_tb;
     record_scene[id] = scene;
     record_start[id] = -1;
     record_column_cycle[id] = -1;
+    record_foot_cycle[id] = -1;
+    record_second_cycle[id] = -1;
     record_synced[id] = !sync_broken;
     sync_broken = 1'b0;
     expected_records.push_back(id);
     return id;
+  endfunction
+
+  function automatic int latest_record();
+    return (record_count - 1) % MAX_RECORDS;
   endfunction
 
   // Plans for the two input sources
@@ -406,6 +414,7 @@ module stixel_tb;
           column_cycles_max = cycle - record_column_cycle[id];
         record_column_cycle[id] = cycle;
       end
+      if (beat_active && id >= 0 && beat_column == 0 && beat_index == 1) record_second_cycle[id] = cycle;
       beat_index++;
       if (beat_index == beats_of(beat_plan, beat_column)) begin
         beat_index = 0;
@@ -483,8 +492,10 @@ module stixel_tb;
         foot_start_cycle = cycle;
       end
       if (foot_active && foot_plan.record >= 0) begin
-        if (foot_column == 0) check_configuration(int'(foot_plan.scene));
-        else if (!(column_done_record == foot_plan.record && column_done_column == foot_column - 1 && column_done_cycle < cycle))
+        if (foot_column == 0) begin
+          check_configuration(int'(foot_plan.scene));
+          record_foot_cycle[int'(foot_plan.record)] = cycle;
+        end else if (!(column_done_record == foot_plan.record && column_done_column == foot_column - 1 && column_done_cycle < cycle))
           fail($sformatf("foot word of column %0d taken before the last beat of column %0d", foot_column, foot_column - 1));
         if (foot_column == COLUMNS - 1) traceback_pending = 1'b1;
       end
@@ -925,6 +936,25 @@ module stixel_tb;
     if (foot_accepts < count) fail($sformatf("foot words stalled at %0d of %0d", foot_accepts, count));
   endtask
 
+  // Cycles of a frame that starts from resynchronization with both starts offered in time. Its
+  // column 0 foot word is taken in the cycle after the one that found the mismatch, the frame starts
+  // in the fourth and its second beat is taken in the seventh. A found_cycle of -1 stands for the
+  // cycle after the frame's own first beat, when that beat caused the mismatch.
+  task automatic check_restart(input int id, input int found_cycle, input string what);
+    int start, found;
+    start = cycle;
+    while (record_second_cycle[id] < 0 && cycle - start < 400_000) @(posedge clk);
+    if (record_second_cycle[id] < 0) begin
+      fail($sformatf("%s: second beat not taken", what));
+      return;
+    end
+    found = found_cycle < 0 ? record_start[id] + 1 : found_cycle;
+    if (record_foot_cycle[id] != found + 1)
+      fail($sformatf("%s: column 0 foot word taken in cycle %0d, expected %0d", what, record_foot_cycle[id], found + 1));
+    if (record_second_cycle[id] != found + 7)
+      fail($sformatf("%s: second beat taken in cycle %0d, expected %0d", what, record_second_cycle[id], found + 7));
+  endtask
+
   // Settle after an event, then compare status and counters
   task automatic check_counters(input bit busy = 1'b0);
     core_cycles(64);
@@ -1158,10 +1188,7 @@ module stixel_tb;
     foot_release_cycle = core_reset_end;
     beat_release_cycle = core_reset_end;
     send_frame(CASE_RESET_FIRST, 1'b1, 1'b1, 1'b1);
-    while (cycle < core_reset_end + 3) @(posedge clk);
-    if (foot_start_cycle != core_reset_end + 1)
-      fail($sformatf("column 0 foot word after rst_n taken in cycle %0d, expected the second cycle %0d",
-                     foot_start_cycle, core_reset_end + 1));
+    check_restart(latest_record(), core_reset_end, "frame after rst_n in mid-column");
     check_all_registers(1'b1);
 
     // reg_rst_n in mid-frame, first with AW and W on the bus
@@ -1240,10 +1267,7 @@ module stixel_tb;
     foot_release_cycle = core_reset_end;
     beat_release_cycle = core_reset_end;
     send_frame(CASE_RESET_LAST, 1'b1, 1'b1, 1'b1);
-    while (cycle < core_reset_end + 3) @(posedge clk);
-    if (foot_start_cycle != core_reset_end + 1)
-      fail($sformatf("column 0 foot word after rst_n taken in cycle %0d, expected %0d",
-                     foot_start_cycle, core_reset_end + 1));
+    check_restart(latest_record(), core_reset_end, "frame after rst_n in the trace-back");
     check_register(ADDR_STATUS, 1'b1);
     check_register(ADDR_FRAME_COUNT);
     wait_results();
@@ -1346,6 +1370,7 @@ module stixel_tb;
     configure(CASE_CUT);
     send_frame(CASE_CUT);
     expect_mismatches(1);
+    check_restart(latest_record(), -1, "frame that cut column 40");
     wait_results();
     check_counters();
 
