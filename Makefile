@@ -58,12 +58,13 @@ STAGE_ENV := QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TECH_TCL=$(abspath
   FLOW_BUILD=$(abspath $(FLOW_BUILD)) RESULTS=$(abspath $(RESULTS)) \
   FLOW_DIR=$(abspath flow) NUM_CORES=$(NUM_CORES)
 
+# A third argument names the session's log apart, for a stage of several sessions.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(RESULTS)
 	SECONDS=0; $(STAGE_ENV) $(2) openroad -no_init -exit -threads $(NUM_CORES) \
-	  -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null; status=$$?; \
-	  echo "$(1) $$SECONDS s" | tee $(FLOW_BUILD)/logs/$(1).time; \
-	  tail -n 5 $(FLOW_BUILD)/logs/$(1).log; exit $$status
+	  -log $(FLOW_BUILD)/logs/$(1)$(3).log flow/$(1).tcl > /dev/null; status=$$?; \
+	  echo "$(1)$(3) $$SECONDS s" | tee $(FLOW_BUILD)/logs/$(1)$(3).time; \
+	  tail -n 5 $(FLOW_BUILD)/logs/$(1)$(3).log; exit $$status
 endef
 
 COMMON_TCL := flow/common.tcl $(TECH_TCL) $(SDC_FILE)
@@ -111,10 +112,17 @@ $(RESULTS)/5_4_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route)
 
 $(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_4_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $<)
 
+# One corner a session: SS, then FF on the SS session's result. Each ECO session reads the
+# SPEF of a session that only extracts.
 $(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call run_stage,eco)
+	$(call run_stage,extract,EXTRACT_DB=5_4_route.odb EXTRACT_SPEF=5_4_route.spef,_route)
+	$(call run_stage,eco,ECO_CORNER=SS ECO_INPUT=5_4_route.odb ECO_SPEF=5_4_route.spef \
+	  ECO_OUTPUT=5_5_eco_ss.odb ECO_REPORT=eco_ss.rpt,_ss)
+	$(call run_stage,extract,EXTRACT_DB=5_5_eco_ss.odb EXTRACT_SPEF=5_5_eco_ss.spef,_eco_ss)
+	$(call run_stage,eco,ECO_CORNER=FF ECO_INPUT=5_5_eco_ss.odb ECO_SPEF=5_5_eco_ss.spef \
+	  ECO_OUTPUT=5_5_eco.odb ECO_REPORT=eco_ff.rpt,_ff)
 
 $(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
 	$(call stamp,flow/finish.tcl $(COMMON_TCL) $<)
