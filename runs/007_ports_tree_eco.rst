@@ -114,15 +114,68 @@ incremental global routing works in a fresh session, and it added 1,023 hold
 buffers and routed 2,040 nets again on those estimates. The stage proper
 reads OpenRCX parasitics.
 
+ECO stage, revised
+------------------
+
+Before it ran on routed wires the ECO stage was rewritten (commit a47f173).
+It now runs once for each corner, SS and then FF, with only that corner
+loaded, because the two-corner sessions give the register clock's FF view
+SS delays ahead of its gate. Each session reads the SPEF of a session that
+only extracts, since ``extract_parasitics`` rewrites the wires that it reads
+(OpenROAD issue "extract_parasitics corrupts the routing it measures"). The
+SS session also takes port registers outside the skew window less 5 ps onto
+a nearby leaf of their own clock-gate domain, or sizes up that domain's gate
+or a buffer ahead of them, and it sizes up clock drivers whose SS edge
+passes 80 ps.
+
+On this database with placement estimates in place of the SPEF (a scratch
+copy that stops before routing), the SS session found the 17 ``res_tdata``
+registers behind one ICGx1 at +56.3 to +57.0 ps with no other leaf of that
+gate in reach. One step to ICGx2 brought them inside, and the worst port
+register came to +48.8 ps. The slowest register clock edge there was
+62.4 ps at SS. The scratch copy first stopped in hold repair on EST-0104
+(inconsistent parasitics state), because placement estimates go stale when a
+cell is swapped, and ran once they were made again after the edits. With a
+SPEF there is no estimate to go stale. On the platform's small example
+design, routed by the stock flow, a session that read the SPEF, swapped two
+cells, repaired hold and routed the touched nets again ran through, with 0
+markers after four passes.
+
+Detailed route
+--------------
+
+The first detailed route of this database had not finished at the end of its
+working session (1,462 violations after its third pass). The second one ran
+on its own from ``5_3_grt.odb``, with the route stage's commands and 8
+threads, and with a marker file after each pass::
+
+    pass   violations   elapsed    CPU
+    0      17,040       1:17:05    9:34:08
+    1       2,222       1:41:21   12:36:08
+    2       1,480       0:39:02    4:45:28
+    3          24       0:21:29    2:35:00
+    4           3       0:15:27    0:19:18
+    5           3       0:14:22    0:15:42
+
+The counts are those of the first attempt within a few markers, but each pass
+took 1.4 to 1.5 times as long and as much processor time, on the same
+database and thread count, mostly with nothing else of weight beside it. We
+have not found the cause, and the machine is the likelier one. After pass 1
+the markers (2,222) lie all over the middle band and the channels between
+the pointer SRAMs, with no single hot spot: 810 are M2 end-of-line keep-out,
+295 M3 spacing and 304 name a supply rail, which is pin access among the
+standard cells rather than congestion (global route used 16.4% of the
+capacity). The densest spot is the channel between the second and third
+lower pointer SRAMs (x 150 to 170 um, y 20 to 40 um), and two of the last
+three markers sit there, a spacing fault on M5 and V4 of a clock gate's root
+net (``clknet_0__40810_``) where the SRAM grid's M5 straps cross the channel.
+The third is an M2 short at (157.9, 59.9) um.
+
 What was not run
 ----------------
 
-When this record was written the detailed route of run 007 was still
-running: 17,042 violations after the first pass (50 minutes of it), 2,213
-after the second and 1,462 after the third, three hours into the route stage,
-where run 005's whole route stage took 100 minutes and its router reached 0
-in five passes. The cause of the slower convergence has not been looked at.
-So the ECO stage
-on routed wires, the finishing stage, the sign-off run and the project's own
-scripts on the final database had not run on this flow. The figures of
+When this record was written the router was in pass 6 with 3 markers left,
+four hours and forty minutes after its start. So the ECO stage on
+routed wires, the finishing stage, the sign-off run and the project's own
+scripts on the final database had not run on this flow, and the figures of
 run 006 stand for the sign-off until they do.

@@ -15,13 +15,15 @@ OpenROAD stages.
 The block is **not signed off**. It has been taken from the RTL to a routed
 GDS (run 005) and the full sign-off ran on it in both modes (run 006):
 SIGNOFF FAIL, with the checks `rtl`, `slack`, `clocks` and `electrical`
-failing and every miss listed in `signoff/pending`. The flow of commit
-6deeabf answers those misses in the flow (run 007: synthesis naming for
-`rtl`, tie and port buffers, clock-tree skew, a post-route hold ECO stage);
-run 007's detailed route was still converging when these figures were
-written (1,462 violations after its third pass), and its sign-off has not
-run, so the table below still gives run 005 and 006
-wherever it does not name run 007.
+failing and every miss listed in `signoff/pending`. The flow of commits
+6deeabf and a47f173 answers those misses in the flow (run 007: synthesis
+naming for `rtl`, tie and port buffers, clock-tree skew, and a post-route
+ECO stage for hold, late port registers and slow clock edges). Run 007's
+detailed route has not finished in two attempts: the second had 3 markers
+left after pass 5 and was in pass 6, four hours and forty minutes after its
+start, when these figures were written. Its ECO stage, finishing stage and sign-off
+have not run, so the table below still gives run 005 and 006 wherever it
+does not name run 007.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
@@ -61,37 +63,44 @@ and its sign-off run 006, both in `runs/`, unless the row names another run.
 ## Open items
 
 - Every failing sign-off item of run 006 is in `signoff/pending` with its
-  figure. Run 007 (flow of 6deeabf) changes each cause in the flow:
-  synthesis keeps arrays as registers (the `rtl` mismatch), ties and port
-  buffers come before global placement, chains start and end on ungated
-  flops, BUFx4 delays sit ahead of early port-register leaves, two buffers
-  ahead of the register clock gate keep the `reg_phase` gating check (R4)
-  met, and a new `eco` stage repairs hold on OpenRCX wires after routing.
-  Until run 007 is signed off the rows stay open.
-- Three port registers in the trace-back (`res_tlast`, `res_tvalid`,
-  `skid_valid`) sit 57.3 ps after the mean at global route in run 007,
-  against 56.1 ps. The tree stage delays early leaves but cannot advance a
-  late one.
-- Clock slew: the tree stage sizes up clock drivers where an estimated SS
-  edge passes 80 ps; in run 007 none did, so whether the routed edges meet
-  the 60 ps TT limit (88.4 ps in run 006) is open until sign-off.
-- The post-route ECO stage (`flow/eco.tcl`) has run only as a scratch
-  variant on the global-route database, with placement estimates in place of
-  extraction and without detailed routing (1,023 hold buffers, 2,040 nets
-  routed again globally), which showed that incremental global routing works
-  in a fresh session; it has not yet run on a routed database.
-- The flow's own reports load both corners in one session, and there the
-  register clock's capture path at FF takes SS delays, which shows hold
-  misses at the AXI4-Lite outputs that sign-off does not see. Repair still
-  works on them.
+  figure. Run 007 (flow of 6deeabf and a47f173) changes each cause in the
+  flow: synthesis keeps arrays as registers (the `rtl` mismatch), ties and
+  port buffers come before global placement, chains start and end on
+  ungated flops, BUFx4 delays sit ahead of early port-register leaves, two
+  buffers ahead of the register clock gate keep the `reg_phase` gating check
+  (R4) met, and the `eco` stage works on OpenRCX wires after routing. Until
+  run 007 is signed off the rows stay open.
+- Detailed routing is the flow's long pole. On run 007's global-route
+  database the router needs over four and a half hours with 8 threads here
+  (17,040 markers after pass 0, 24 after pass 3, 3 after passes 4 and 5), so `make signoff` from an empty build folder takes longer than
+  that. The markers come from pin access among the standard cells (M2
+  end-of-line keep-out above all), spread over the middle band and the
+  SRAM channels; the last three sit in the channels, two of them on a clock
+  net's M5 where the SRAM grid's straps cross. We have not found why the
+  same route took 1.4 times as long as in the first attempt.
+- The `eco` stage (`flow/eco.tcl`, `flow/extract.tcl`) has not run on a
+  routed database. It runs once for SS and once for FF, each session with
+  one corner loaded and the SPEF of a session that only extracts. Its SS
+  session moves or advances late port registers (run 007's global route had
+  three trace-back registers at +57.3 ps against 56.1 ps, and placement
+  estimates 17 `res_tdata` registers at +57.0 ps behind one ICGx1, which one
+  size step brought inside on those estimates) and sizes up clock drivers
+  where an SS edge passes 80 ps. Whether the routed edges meet the 60 ps TT
+  limit (88.4 ps in run 006) is open until sign-off.
+- The flow's own reports up to global route load both corners in one
+  session, and there the register clock's capture path at FF takes SS
+  delays, which shows hold misses at the AXI4-Lite outputs that sign-off
+  does not see. The tree and route stages' repair still works on them; the
+  `eco` stage times one corner a session.
 - Shift-mode IR drop comes from our own script (`make shift-ir`): a static
   solve at TT from a 300-cycle random scan load, with no dynamic drop, one
   seed, and the SRAMs at their assumed power. Sign-off does not judge it.
 - DRC ran on 144 of the die's 720 windows, as sign-off draws them.
-- The function checks of run 006 ran on an earlier working copy of the
-  testbench, since committed. Five mutants still survive (28 of 30 and 17 of
-  20 caught); the testbench notes give, for each, what it changes, from
-  reading and traces, not from a proof.
+- Three mutants survive (`signoff run --only mutants` on commit 2c93bb1:
+  29 of 30 and 18 of 20 caught, against 28 and 17 before the interface
+  document fixed the restart latency and the testbench checked it). The
+  testbench notes say why no port or register shows them, from reading and
+  traces, not from a proof.
 - The per-layer RC fit misses both targets; the stages do not use the
   fitted values.
 
@@ -132,7 +141,9 @@ database. It takes about 15 minutes on 8 cores.
 signoff/stixel.toml` in both modes and then the project's own scripts (scan
 flush, four-state simulation, floorplan and SLVT checks on the final
 database, shift-mode IR drop, RC fit and check, stage margins). Each step
-runs, and the target fails if any failed.
+runs, and the target fails if any failed. In run 007, on 8 threads, the
+stages up to global route took about 50 minutes from an empty build folder and
+the detailed route more than four and a half hours.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the content of
