@@ -111,21 +111,28 @@ $(RESULTS)/5_3_grt.odb: $(FLOW_BUILD)/stamps/route
 $(RESULTS)/5_4_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route)
 
-$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_4_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $<)
+# One corner a session, SS and then FF on the SS session's result, each a stage of its own.
+# Each ECO session reads the SPEF of a session that only extracts.
+ECO_TCL := flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(COMMON_TCL)
 
-# One corner a session: SS, then FF on the SS session's result. Each ECO session reads the
-# SPEF of a session that only extracts.
-$(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
+$(FLOW_BUILD)/stamps/eco_ss: $(RESULTS)/5_4_route.odb FORCE
+	$(call stamp,$(ECO_TCL) $<)
+
+$(RESULTS)/5_5_eco_ss.odb: $(FLOW_BUILD)/stamps/eco_ss
 	$(call run_stage,extract,EXTRACT_DB=5_4_route.odb EXTRACT_SPEF=5_4_route.spef,_route)
 	$(call run_stage,eco,ECO_CORNER=SS ECO_INPUT=5_4_route.odb ECO_SPEF=5_4_route.spef \
 	  ECO_OUTPUT=5_5_eco_ss.odb ECO_REPORT=eco_ss.rpt,_ss)
+
+$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_ss.odb FORCE
+	$(call stamp,$(ECO_TCL) $<)
+
+$(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
 	$(call run_stage,extract,EXTRACT_DB=5_5_eco_ss.odb EXTRACT_SPEF=5_5_eco_ss.spef,_eco_ss)
 	$(call run_stage,eco,ECO_CORNER=FF ECO_INPUT=5_5_eco_ss.odb ECO_SPEF=5_5_eco_ss.spef \
 	  ECO_OUTPUT=5_5_eco.odb ECO_REPORT=eco_ff.rpt,_ff)
 
 $(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/finish.tcl flow/net_names.tcl $(COMMON_TCL) $<)
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(FLOW_BUILD)/stamps/finish
 	$(call run_stage,finish)

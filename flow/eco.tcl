@@ -20,6 +20,7 @@
 # and sizes up clock drivers whose edges at the register clock pins are slow.
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 
 set corner $::env(ECO_CORNER)
 if { $corner ni {SS FF} } {
@@ -45,6 +46,7 @@ read_corner $corner
 
 set results $::env(RESULTS)
 read_db $results/$::env(ECO_INPUT)
+rename_nets_apart
 set ::clock_tree_built 1
 read_mode func
 check_endpoints

@@ -7,8 +7,10 @@
 # the files under RESULTS.
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 read_corners
 read_db $::env(RESULTS)/$::env(EXTRACT_DB)
+puts "nets renamed apart from instances: [rename_nets_apart]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(RESULTS)/$::env(EXTRACT_SPEF).partial

@@ -1,6 +1,7 @@
 # Fill, final views and GDS of stixel
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 read_corners
 
 read_db $::env(RESULTS)/5_5_eco.odb
@@ -25,18 +26,7 @@ check_placement -verbose
 check_keepout
 
 # Net names
-# insert_buffer names a new net after its buffer, and Yosys reads nets and cells of a netlist
-# in one namespace, so it refuses the written netlist. Such nets take a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$block findInst $name] != "NULL" } {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+puts "nets renamed apart from instances: [rename_nets_apart]"
 
 check_endpoints
 check_supplies
