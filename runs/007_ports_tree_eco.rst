@@ -156,6 +156,7 @@ threads, and with a marker file after each pass::
     3          24       0:21:29    2:35:00
     4           3       0:15:27    0:19:18
     5           3       0:14:22    0:15:42
+    6           0       0:20:14    2:38:05
 
 The counts are those of the first attempt within a few markers, but each pass
 took 1.4 to 1.5 times as long and as much processor time, on the same
@@ -169,13 +170,39 @@ capacity). The densest spot is the channel between the second and third
 lower pointer SRAMs (x 150 to 170 um, y 20 to 40 um), and two of the last
 three markers sit there, a spacing fault on M5 and V4 of a clock gate's root
 net (``clknet_0__40810_``) where the SRAM grid's M5 straps cross the channel.
-The third is an M2 short at (157.9, 59.9) um.
+The third is an M2 short at (157.9, 59.9) um. Pass 6, which works on
+stubborn tiles, cleared all three. The router took 4:49:06 in all (32.7
+processor hours) for 628,478 um of signal wire and 552,903 vias, against
+601,614 um in run 005. Antenna checks found nothing, as expected with the
+kit's LEF.
+
+ECO on routed wires
+-------------------
+
+The ECO stage started on the routed database at once. Its SS session read
+the SPEF with over 1,000 STA-1652 warnings::
+
+    [WARNING STA-1652] .../5_4_route.spef line 1128096, pin clock_repeater14223:16 not found.
+
+339 nets carry the name of the buffer that ``insert_buffer`` made for them,
+and a SPEF node of such a net reads as a pin of that instance, so the timer
+dropped their parasitics, long clock leaves among them. The finishing stage
+already renamed such nets, but only after the ECO. The session was stopped,
+and the renaming now runs in every session that extracts, reads a SPEF or
+writes the final views (``flow/net_names.tcl``, commit f3f13ec). On the
+second start the SS session read the SPEF with no warning and found one
+endpoint with a hold miss at SS (``u_traceback.busy`` scan input,
++2.3 ps against the 5 ps margin), which one buffer mended.
+
+The ECO's detailed route does not stay local. It loads the whole die and
+works through it pass by pass as the first route did (18.7 GB and 7.6
+threads busy ten minutes in), so each ECO session costs a router run of its
+own.
 
 What was not run
 ----------------
 
-When this record was written the router was in pass 6 with 3 markers left,
-four hours and forty minutes after its start. So the ECO stage on
-routed wires, the finishing stage, the sign-off run and the project's own
-scripts on the final database had not run on this flow, and the figures of
+When this record was written the SS session's router was running, and the
+FF session, the finishing stage, the sign-off run and the project's own
+scripts on the final database had not run on this flow. The figures of
 run 006 stand for the sign-off until they do.

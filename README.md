@@ -10,7 +10,7 @@ is one flat ASAP7 block of about 45,000 cells and 14 SRAM macros at 891 MHz,
 taken from SystemVerilog through OpenROAD-flow-scripts synthesis and our own
 OpenROAD stages.
 
-![Placed block, run 001](runs/layout.png)
+![Placed block, run 007](runs/layout.png)
 
 The block is **not signed off**. It has been taken from the RTL to a routed
 GDS (run 005) and the full sign-off ran on it in both modes (run 006):
@@ -19,11 +19,10 @@ failing and every miss listed in `signoff/pending`. The flow of commits
 6deeabf and a47f173 answers those misses in the flow (run 007: synthesis
 naming for `rtl`, tie and port buffers, clock-tree skew, and a post-route
 ECO stage for hold, late port registers and slow clock edges). Run 007's
-detailed route has not finished in two attempts: the second had 3 markers
-left after pass 5 and was in pass 6, four hours and forty minutes after its
-start, when these figures were written. Its ECO stage, finishing stage and sign-off
-have not run, so the table below still gives run 005 and 006 wherever it
-does not name run 007.
+detailed route finished with 0 markers on its second attempt, after 4 h 49
+min. Its ECO stage was running when these figures were written, and its
+finishing stage and sign-off have not run, so the table below still gives
+run 005 and 006 wherever it does not name run 007.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
@@ -71,22 +70,23 @@ and its sign-off run 006, both in `runs/`, unless the row names another run.
   (R4) met, and the `eco` stage works on OpenRCX wires after routing. Until
   run 007 is signed off the rows stay open.
 - Detailed routing is the flow's long pole. On run 007's global-route
-  database the router needs over four and a half hours with 8 threads here
-  (17,040 markers after pass 0, 24 after pass 3, 3 after passes 4 and 5), so `make signoff` from an empty build folder takes longer than
-  that. The markers come from pin access among the standard cells (M2
-  end-of-line keep-out above all), spread over the middle band and the
-  SRAM channels; the last three sit in the channels, two of them on a clock
-  net's M5 where the SRAM grid's straps cross. We have not found why the
-  same route took 1.4 times as long as in the first attempt.
-- The `eco` stage (`flow/eco.tcl`, `flow/extract.tcl`) has not run on a
-  routed database. It runs once for SS and once for FF, each session with
-  one corner loaded and the SPEF of a session that only extracts. Its SS
-  session moves or advances late port registers (run 007's global route had
-  three trace-back registers at +57.3 ps against 56.1 ps, and placement
-  estimates 17 `res_tdata` registers at +57.0 ps behind one ICGx1, which one
-  size step brought inside on those estimates) and sizes up clock drivers
-  where an SS edge passes 80 ps. Whether the routed edges meet the 60 ps TT
-  limit (88.4 ps in run 006) is open until sign-off.
+  database the router took 4 h 49 min with 8 threads here (17,040 markers
+  after pass 0, 24 after pass 3, 0 after pass 6), and each ECO session routes
+  the whole die again, so `make signoff` from an empty build folder spends
+  nearly six hours before it reaches the ECO stage. The markers come from pin access among
+  the standard cells (M2 end-of-line keep-out above all), spread over the
+  middle band and the SRAM channels. We have not found why the same route
+  took 1.4 times as long as in the first attempt.
+- The `eco` stage (`flow/eco.tcl`, `flow/extract.tcl`) had not finished
+  on run 007's routed database at the landing. It runs once for SS and once
+  for FF, each session with one corner loaded and the SPEF of a session that
+  only extracts. Its SS session moves or advances late port registers (run
+  007's global route had three trace-back registers at +57.3 ps against
+  56.1 ps, and placement estimates 17 `res_tdata` registers at +57.0 ps
+  behind one ICGx1, which one size step brought inside on those estimates)
+  and sizes up clock drivers where an SS edge passes 80 ps. Whether the
+  routed edges meet the 60 ps TT limit (88.4 ps in run 006) is open until
+  sign-off.
 - The flow's own reports up to global route load both corners in one
   session, and there the register clock's capture path at FF takes SS
   delays, which shows hold misses at the AXI4-Lite outputs that sign-off
@@ -142,8 +142,9 @@ signoff/stixel.toml` in both modes and then the project's own scripts (scan
 flush, four-state simulation, floorplan and SLVT checks on the final
 database, shift-mode IR drop, RC fit and check, stage margins). Each step
 runs, and the target fails if any failed. In run 007, on 8 threads, the
-stages up to global route took about 50 minutes from an empty build folder and
-the detailed route more than four and a half hours.
+stages up to global route took about 50 minutes from an empty build folder,
+the detailed route 4 h 49 min, and each of the two ECO sessions routes the
+whole die again.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the content of
