@@ -139,3 +139,13 @@ only where the run measured them.
      - not run
      - 7,327
      - 51,679
+   * - :doc:`007_ports_tree_eco`
+     - 6deeabf (RTL of 0d9a90c)
+     - detailed route
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (router)
+     - 7,327
+     - 51,679
