@@ -199,10 +199,57 @@ works through it pass by pass as the first route did (18.7 GB and 7.6
 threads busy ten minutes in), so each ECO session costs a router run of its
 own.
 
+Sign-off without the ECO
+------------------------
+
+The SS session's router left 1,105 markers after its first pass, 65 minutes
+in, so the ECO would not have finished within the working session. It was
+stopped, and the routed database went through the finishing stage as it was
+(a scratch folder with ``5_4_route.odb`` in place of ``5_5_eco.odb``, 316 s)
+and through the whole sign-off, with a copy of the configuration that points
+at it::
+
+    FAIL  electrical   8 of 13 items passed
+        fail slew/func/SS: 7 pins over; worst place11677/A 0.3518 ns (at most 0.32)
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_phase
+    FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.009462 ns (at least 0), u_accumulator.write_address[3]$_DFFE_PP_/QN
+             to u_prefix_even.memory/addr_in[3]; 23 of 16231 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 167.45 ps (at most 60), u_pointer_store.staging[608]$_DFFE_PP_/CLK;
+             13 of 6632 pins over
+    PASS  rtl          7 of 7 items passed
+
+=================================  ======================  =============================
+Figure (sign-off)                  Run 006                 Run 007, no ECO
+=================================  ======================  =============================
+Setup, func, SS                    +21.6 ps                +27.5 ps
+Hold, worst corner                 -18.1 ps (SS)           -9.5 ps (FF), 23 endpoints
+Hold at SS / TT                    -18.1 / -15.3 ps        +2.6 / +7.5 ps
+Port registers (``port_skew``)     94.1 ps, 243 over       passes
+Clock slew at TT                   88.4 ps, 30 pins        167.45 ps, 13 pins
+Signal slew                        7.5 ns (tie cell)       0.352 ns, 7 pins at SS
+Port buffers                       33 inputs unbuffered    ``reg_phase`` unbuffered
+``rtl`` (final netlist)            190 registers differ   passes
+=================================  ======================  =============================
+
+Our own checks on the same database: the floorplan check passes 10 of 10,
+the SLVT share is 11.80% of 51,679 cells, and the scan flush passes on every
+chain (``make check-scan`` with the scratch database).
+
+The ``rtl`` and port-skew misses of run 006 are gone: the synthesis naming
+and the chain, tie and early-leaf changes did what they were for. What is
+left is small and known. Hold at FF misses by 9.5 ps on SRAM address pins,
+whose views are typical only, which is what the ECO's FF session is for.
+The 13 slow clock pins sit in the pointer staging, and the ECO's SS session
+sizes up their drivers. ``reg_phase`` lost its port buffer on purpose, and
+sign-off wants one: a small buffer that repair must not size up would serve
+both.
+
 What was not run
 ----------------
 
-When this record was written the SS session's router was running, and the
-FF session, the finishing stage, the sign-off run and the project's own
-scripts on the final database had not run on this flow. The figures of
-run 006 stand for the sign-off until they do.
+The ECO stage has not finished on run 007, so the flow's own final database,
+``make signoff`` and the RC fit, stage margins and shift-mode IR drop on this
+run have not run. The table above is sign-off on the routed database before
+the ECO, through a copy of the configuration.

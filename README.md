@@ -20,9 +20,12 @@ failing and every miss listed in `signoff/pending`. The flow of commits
 naming for `rtl`, tie and port buffers, clock-tree skew, and a post-route
 ECO stage for hold, late port registers and slow clock edges). Run 007's
 detailed route finished with 0 markers on its second attempt, after 4 h 49
-min. Its ECO stage was running when these figures were written, and its
-finishing stage and sign-off have not run, so the table below still gives
-run 005 and 006 wherever it does not name run 007.
+min. Its ECO stage was stopped (the first router pass of its SS session left
+1,105 markers after 65 minutes), and the routed database went through the
+finishing stage and the whole sign-off as it was: `rtl` and the port
+registers now pass, and hold at FF (-9.5 ps), clock slew at TT, signal slew
+on 7 pins and `reg_phase`'s port buffer fail (`signoff/pending`). The table
+gives those figures where a row names run 007.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
@@ -33,24 +36,27 @@ freeze, from 53% starting utilization of the first synthesis, is a die of
 ## Targets and results
 
 Figures come from run 005 (the flow of commit 2ff33d7 on the RTL of 0d9a90c)
-and its sign-off run 006, both in `runs/`, unless the row names another run.
+and its sign-off run 006, both in `runs/`, unless the row names run 007.
+Run 007's sign-off figures come from its routed database before the ECO
+stage, put through the finishing stage and the whole sign-off with a copy of
+the configuration (flow of commit f3f13ec, record in `runs/`).
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +21.6 ps (sign-off, func, SS) | met |
-| Hold at SS, TT and FF, both modes | >= 0 | -18.1 ps at SS (1 endpoint), -12.9 ps at FF (4 endpoints) | missed |
-| Port registers near the mean clock arrival | 56.1 ps | 94.1 ps at SS, 243 of 402 registers over (run 006); run 007 at global route, flow estimate: 57.3 ps, 3 registers over | missed |
-| Clock slew at TT | 60 ps | 88.4 ps on 30 pins | missed |
-| Slew, capacitance, port buffers | Liberty and SDC limits | one tie cell with 153 loads (7.5 ns), 33 unbuffered inputs (run 006); run 007 repairs tie fan-out and buffers every switching port but `reg_phase`, not yet judged | missed |
-| Final netlist against the RTL (`rtl`) | every register matches | 190 of 6,726 registers differ (run 006): memory inference had renamed array registers; with `--no-implicit-memories`, `rtl` passes on a synthesis with that setting (`--only rtl` on its floorplan, run 007), final netlist not yet judged | missed |
-| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,835 (sign-off), 50,671 placed; run 007: 43,970, 51,679 at global route | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +27.5 ps (sign-off, func, SS, run 007 before its ECO); +21.6 ps in run 006 | met |
+| Hold at SS, TT and FF, both modes | >= 0 | run 007 before its ECO: +2.6 ps at SS, +7.5 ps at TT, -9.5 ps at FF (23 endpoints at SRAM address pins, both modes) | missed |
+| Port registers near the mean clock arrival | 56.1 ps | sign-off's `port_skew` passes on run 007 before its ECO (94.1 ps, 243 registers over in run 006) | met |
+| Clock slew at TT | 60 ps | 167.45 ps on 13 of 6,632 pins in the pointer staging (run 007 before its ECO); 88.4 ps on 30 pins in run 006 | missed |
+| Slew, capacitance, port buffers | Liberty and SDC limits | run 007 before its ECO: 0.352 ns against 0.32 ns on 7 pins at SS, `reg_phase` unbuffered (one tie cell with 153 loads and 33 unbuffered inputs in run 006) | missed |
+| Final netlist against the RTL (`rtl`) | every register matches | passes on run 007's final netlist (7 of 7; 75 of 23,230 points on random cycles); 190 registers differed in run 006, before synthesis kept arrays as registers | met |
+| Cells at synthesis | about 47,000 (ceiling 94,000) | run 007: 43,970, 51,679 routed (43,835 and 50,671 in run 005) | met |
 | Outline | 1.25:1 at 53% starting utilization | 287.5 x 230.0 um core, 1.2498:1, 53.01% | met, frozen |
 | Column period (`bench_column_cycles`) | 160 cycles | 146 | met |
 | Frame with trace-back (`bench_frame_cycles`) | 80,000 cycles | 71,177 | met |
 | Trace-back step (`bench_traceback_step_cycles`) | 4 cycles | 2 | met |
-| SLVT share of cells | at most 25% | 13.8% on the final database | met |
-| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 on the final database | met |
-| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on the final database | met |
+| SLVT share of cells | at most 25% | 11.80% on run 007's routed database (13.8% in run 005) | met |
+| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 on run 007's routed database | met |
+| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on run 007's routed database | met |
 | No unknown control output after reset | four-state simulation | `make check-xprop` passes | met |
 | Static IR drop, func | 2.5% per rail | 1.13% (sign-off, 72.5 mW with the SRAMs' assumed power) | met |
 | Static IR drop, shift | 2.5% per rail | 0.33% VDD, 0.34% VSS at 35.2 mW (`make shift-ir` on run 005, own script, estimate with the SRAMs' assumed power) | met |
@@ -61,32 +67,30 @@ and its sign-off run 006, both in `runs/`, unless the row names another run.
 
 ## Open items
 
-- Every failing sign-off item of run 006 is in `signoff/pending` with its
-  figure. Run 007 (flow of 6deeabf and a47f173) changes each cause in the
-  flow: synthesis keeps arrays as registers (the `rtl` mismatch), ties and
-  port buffers come before global placement, chains start and end on
-  ungated flops, BUFx4 delays sit ahead of early port-register leaves, two
-  buffers ahead of the register clock gate keep the `reg_phase` gating check
-  (R4) met, and the `eco` stage works on OpenRCX wires after routing. Until
-  run 007 is signed off the rows stay open.
+- Every failing sign-off item is in `signoff/pending` with its figure from
+  run 007 before its ECO stage. Hold at FF (SRAM address pins) is what the
+  ECO's FF session is for, and the 13 slow clock pins are what its SS
+  session's driver sizing is for. `reg_phase` lost its port buffer on
+  purpose (repair had sized it to BUFx12f, which cost the R4 gating check
+  190 ps), and sign-off wants one: a small buffer kept from resizing would
+  serve both.
 - Detailed routing is the flow's long pole. On run 007's global-route
   database the router took 4 h 49 min with 8 threads here (17,040 markers
   after pass 0, 24 after pass 3, 0 after pass 6), and each ECO session routes
   the whole die again, so `make signoff` from an empty build folder spends
-  nearly six hours before it reaches the ECO stage. The markers come from pin access among
-  the standard cells (M2 end-of-line keep-out above all), spread over the
+  nearly six hours before it reaches the ECO stage. The markers come from
+  pin access among the standard cells (M2 end-of-line keep-out above all), spread over the
   middle band and the SRAM channels. We have not found why the same route
   took 1.4 times as long as in the first attempt.
-- The `eco` stage (`flow/eco.tcl`, `flow/extract.tcl`) had not finished
-  on run 007's routed database at the landing. It runs once for SS and once
-  for FF, each session with one corner loaded and the SPEF of a session that
-  only extracts. Its SS session moves or advances late port registers (run
-  007's global route had three trace-back registers at +57.3 ps against
-  56.1 ps, and placement estimates 17 `res_tdata` registers at +57.0 ps
-  behind one ICGx1, which one size step brought inside on those estimates)
-  and sizes up clock drivers where an SS edge passes 80 ps. Whether the
-  routed edges meet the 60 ps TT limit (88.4 ps in run 006) is open until
-  sign-off.
+- The `eco` stage (`flow/eco.tcl`, `flow/extract.tcl`) has not finished on
+  a routed database. It runs once for SS and once for FF, each session with
+  one corner loaded and the SPEF of a session that only extracts, and each
+  session's detailed route works through the whole die: on run 007 the SS
+  session's first pass took 65 minutes and left 1,105 markers, where the
+  session had changed a handful of cells. Its SS session moves or advances
+  late port registers and sizes up clock drivers where an SS edge passes
+  80 ps. One router run for both corners, or the same repairs made before
+  detailed routing, would cost less.
 - The flow's own reports up to global route load both corners in one
   session, and there the register clock's capture path at FF takes SS
   delays, which shows hold misses at the AXI4-Lite outputs that sign-off
