@@ -226,14 +226,19 @@ Figure (sign-off)                  Run 006                 Run 007, no ECO
 Setup, func, SS                    +21.6 ps                +27.5 ps
 Hold, worst corner                 -18.1 ps (SS)           -9.5 ps (FF), 23 endpoints
 Hold at SS / TT                    -18.1 / -15.3 ps        +2.6 / +7.5 ps
-Port registers (``port_skew``)     94.1 ps, 243 over       passes
+Port registers (``port_skew``)     94.1 ps, 243 over       51.3 ps, 0 over
 Clock slew at TT                   88.4 ps, 30 pins        167.45 ps, 13 pins
 Signal slew                        7.5 ns (tie cell)       0.352 ns, 7 pins at SS
 Port buffers                       33 inputs unbuffered    ``reg_phase`` unbuffered
 ``rtl`` (final netlist)            190 registers differ   passes
+Static IR drop, func               1.13%                   0.96% VDD, 0.90% VSS
+Power, func workload               72.5 mW                 72.9 mW
+DRC, LVS, mutants                  pass                    pass (29 of 30, 18 of 20)
 =================================  ======================  =============================
 
-Our own checks on the same database: the floorplan check passes 10 of 10,
+The verdict was SIGNOFF FAIL on ``slack``, ``clocks`` and ``electrical``, and
+on ``record``, which has no row for the copied configuration's name. Our own
+checks on the same database: the floorplan check passes 10 of 10,
 the SLVT share is 11.80% of 51,679 cells, and the scan flush passes on every
 chain (``make check-scan`` with the scratch database).
 

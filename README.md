@@ -45,7 +45,7 @@ the configuration (flow of commit f3f13ec, record in `runs/`).
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +27.5 ps (sign-off, func, SS, run 007 before its ECO); +21.6 ps in run 006 | met |
 | Hold at SS, TT and FF, both modes | >= 0 | run 007 before its ECO: +2.6 ps at SS, +7.5 ps at TT, -9.5 ps at FF (23 endpoints at SRAM address pins, both modes) | missed |
-| Port registers near the mean clock arrival | 56.1 ps | sign-off's `port_skew` passes on run 007 before its ECO (94.1 ps, 243 registers over in run 006) | met |
+| Port registers near the mean clock arrival | 56.1 ps | 51.3 ps at SS, 0 of 403 over (run 007 before its ECO); 94.1 ps, 243 over in run 006 | met |
 | Clock slew at TT | 60 ps | 167.45 ps on 13 of 6,632 pins in the pointer staging (run 007 before its ECO); 88.4 ps on 30 pins in run 006 | missed |
 | Slew, capacitance, port buffers | Liberty and SDC limits | run 007 before its ECO: 0.352 ns against 0.32 ns on 7 pins at SS, `reg_phase` unbuffered (one tie cell with 153 loads and 33 unbuffered inputs in run 006) | missed |
 | Final netlist against the RTL (`rtl`) | every register matches | passes on run 007's final netlist (7 of 7; 75 of 23,230 points on random cycles); 190 registers differed in run 006, before synthesis kept arrays as registers | met |
@@ -58,12 +58,12 @@ the configuration (flow of commit f3f13ec, record in `runs/`).
 | Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 on run 007's routed database | met |
 | Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on run 007's routed database | met |
 | No unknown control output after reset | four-state simulation | `make check-xprop` passes | met |
-| Static IR drop, func | 2.5% per rail | 1.13% (sign-off, 72.5 mW with the SRAMs' assumed power) | met |
+| Static IR drop, func | 2.5% per rail | 0.96% VDD, 0.90% VSS at 72.9 mW (sign-off, run 007 before its ECO, SRAMs at their assumed power); 1.13% in run 006 | met |
 | Static IR drop, shift | 2.5% per rail | 0.33% VDD, 0.34% VSS at 35.2 mW (`make shift-ir` on run 005, own script, estimate with the SRAMs' assumed power) | met |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | met |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 007's sign-off; mutants 29 of 30 and 18 of 20) | met |
 | Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 60.8% of nets, 134 of 200 endpoints | missed |
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +43.6, -35.2, +20.3, -31.4 ps, all covered (`make margins`) | met on run 005 |
-| Routing, DRC, LVS | no marker beyond a stock block's | 0 router markers, DRC passes on 144 of 720 windows, LVS passes (metal traced to pins) | met |
+| Routing, DRC, LVS | no marker beyond a stock block's | run 007 before its ECO: 0 router markers, DRC passes on 144 of 720 windows, LVS passes (metal traced to pins) | met |
 
 ## Open items
 
@@ -79,9 +79,9 @@ the configuration (flow of commit f3f13ec, record in `runs/`).
   after pass 0, 24 after pass 3, 0 after pass 6), and each ECO session routes
   the whole die again, so `make signoff` from an empty build folder spends
   nearly six hours before it reaches the ECO stage. The markers come from
-  pin access among the standard cells (M2 end-of-line keep-out above all), spread over the
-  middle band and the SRAM channels. We have not found why the same route
-  took 1.4 times as long as in the first attempt.
+  pin access among the standard cells (M2 end-of-line keep-out above all),
+  spread over the middle band and the SRAM channels. We have not found why
+  the same route took 1.4 times as long as in the first attempt.
 - The `eco` stage (`flow/eco.tcl`, `flow/extract.tcl`) has not finished on
   a routed database. It runs once for SS and once for FF, each session with
   one corner loaded and the SPEF of a session that only extracts, and each
