@@ -61,7 +61,7 @@ the configuration (flow of commit f3f13ec, record in `runs/`).
 | Static IR drop, func | 2.5% per rail | 0.96% VDD, 0.90% VSS at 72.9 mW (sign-off, run 007 before its ECO, SRAMs at their assumed power); 1.13% in run 006 | met |
 | Static IR drop, shift | 2.5% per rail | 0.33% VDD, 0.34% VSS at 35.2 mW (`make shift-ir` on run 005, own script, estimate with the SRAMs' assumed power) | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 007's sign-off; mutants 29 of 30 and 18 of 20) | met |
-| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 60.8% of nets, 134 of 200 endpoints | missed |
+| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | run 007: 59.0% of nets, 103 of 200 endpoints, with 339 nets' parasitics lost in the scripts' SPEF reads (STA-1652), so not yet a fair figure; 60.8% and 134 in run 005 | missed |
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +43.6, -35.2, +20.3, -31.4 ps, all covered (`make margins`) | met on run 005 |
 | Routing, DRC, LVS | no marker beyond a stock block's | run 007 before its ECO: 0 router markers, DRC passes on 144 of 720 windows, LVS passes (metal traced to pins) | met |
 
@@ -106,7 +106,10 @@ the configuration (flow of commit f3f13ec, record in `runs/`).
   testbench notes say why no port or register shows them, from reading and
   traces, not from a proof.
 - The per-layer RC fit misses both targets; the stages do not use the
-  fitted values.
+  fitted values. `scripts/fit_rc.tcl` and `scripts/check_rc_slack.tcl` still
+  read a SPEF whose nets named after their buffers come out as instance pins
+  (STA-1652), so they need the same renaming as the flow before their
+  figures count.
 
 ## Layout of the repository
 
