@@ -59,7 +59,7 @@ the configuration (flow of commit f3f13ec, record in `runs/`).
 | Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on run 007's routed database | met |
 | No unknown control output after reset | four-state simulation | `make check-xprop` passes | met |
 | Static IR drop, func | 2.5% per rail | 0.96% VDD, 0.90% VSS at 72.9 mW (sign-off, run 007 before its ECO, SRAMs at their assumed power); 1.13% in run 006 | met |
-| Static IR drop, shift | 2.5% per rail | 0.33% VDD, 0.34% VSS at 35.2 mW (`make shift-ir` on run 005, own script, estimate with the SRAMs' assumed power) | met |
+| Static IR drop, shift | 2.5% per rail | 0.33% VDD, 0.34% VSS (`make shift-ir` on run 007's routed database before its ECO, own script, estimate with the SRAMs' assumed power; the same in run 005 at 35.2 mW) | met |
 | Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 007's sign-off; mutants 29 of 30 and 18 of 20) | met |
 | Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | run 007: 59.0% of nets, 103 of 200 endpoints, with 339 nets' parasitics lost in the scripts' SPEF reads (STA-1652), so not yet a fair figure; 60.8% and 134 in run 005 | missed |
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +43.6, -35.2, +20.3, -31.4 ps, all covered (`make margins`) | met on run 005 |
