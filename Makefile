@@ -58,13 +58,15 @@ STAGE_ENV := QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) TECH_TCL=$(abspath
   FLOW_BUILD=$(abspath $(FLOW_BUILD)) RESULTS=$(abspath $(RESULTS)) \
   FLOW_DIR=$(abspath flow) NUM_CORES=$(NUM_CORES)
 
-# A third argument names the session's log apart, for a stage of several sessions.
+# A third argument names the session's log apart, for a stage of several sessions. The log
+# that -log writes is buffered and loses its last lines when a session stops on an error, so
+# the session's own output is kept beside it.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(RESULTS)
 	SECONDS=0; $(STAGE_ENV) $(2) openroad -no_init -exit -threads $(NUM_CORES) \
-	  -log $(FLOW_BUILD)/logs/$(1)$(3).log flow/$(1).tcl > /dev/null; status=$$?; \
-	  echo "$(1)$(3) $$SECONDS s" | tee $(FLOW_BUILD)/logs/$(1)$(3).time; \
-	  tail -n 5 $(FLOW_BUILD)/logs/$(1)$(3).log; exit $$status
+	  -log $(FLOW_BUILD)/logs/$(1)$(3).log flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1)$(3).out 2>&1; \
+	  status=$$?; echo "$(1)$(3) $$SECONDS s" | tee $(FLOW_BUILD)/logs/$(1)$(3).time; \
+	  tail -n 5 $(FLOW_BUILD)/logs/$(1)$(3).out; exit $$status
 endef
 
 COMMON_TCL := flow/common.tcl $(TECH_TCL) $(SDC_FILE)
@@ -112,8 +114,11 @@ $(RESULTS)/5_4_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route)
 
 # One corner a session, SS and then FF on the SS session's result, each a stage of its own.
-# Each ECO session reads the SPEF of a session that only extracts.
+# Both read the SPEF of a session that only extracts the routed block. The FF stage then
+# routes the nets that either session touched, with every other wire held, and merges them
+# back into its database.
 ECO_TCL := flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(COMMON_TCL)
+ECO_ROUTE_TCL := flow/eco_route.tcl flow/eco_merge.tcl flow/def_routes.tcl
 
 $(FLOW_BUILD)/stamps/eco_ss: $(RESULTS)/5_4_route.odb FORCE
 	$(call stamp,$(ECO_TCL) $<)
@@ -121,15 +126,19 @@ $(FLOW_BUILD)/stamps/eco_ss: $(RESULTS)/5_4_route.odb FORCE
 $(RESULTS)/5_5_eco_ss.odb: $(FLOW_BUILD)/stamps/eco_ss
 	$(call run_stage,extract,EXTRACT_DB=5_4_route.odb EXTRACT_SPEF=5_4_route.spef,_route)
 	$(call run_stage,eco,ECO_CORNER=SS ECO_INPUT=5_4_route.odb ECO_SPEF=5_4_route.spef \
-	  ECO_OUTPUT=5_5_eco_ss.odb ECO_REPORT=eco_ss.rpt,_ss)
+	  ECO_OUTPUT=5_5_eco_ss.odb ECO_NETS=eco_ss.nets ECO_REPORT=eco_ss.rpt,_ss)
 
 $(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_ss.odb FORCE
-	$(call stamp,$(ECO_TCL) $<)
+	$(call stamp,$(ECO_TCL) $(ECO_ROUTE_TCL) $<)
 
 $(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call run_stage,extract,EXTRACT_DB=5_5_eco_ss.odb EXTRACT_SPEF=5_5_eco_ss.spef,_eco_ss)
-	$(call run_stage,eco,ECO_CORNER=FF ECO_INPUT=5_5_eco_ss.odb ECO_SPEF=5_5_eco_ss.spef \
-	  ECO_OUTPUT=5_5_eco.odb ECO_REPORT=eco_ff.rpt,_ff)
+	$(call run_stage,eco,ECO_CORNER=FF ECO_INPUT=5_5_eco_ss.odb ECO_SPEF=5_4_route.spef \
+	  ECO_NETS_IN=eco_ss.nets ECO_NETS=eco.nets ECO_OUTPUT=5_5_eco_edit.odb \
+	  ECO_DEF=5_5_eco_edit.def ECO_REPORT=eco_ff.rpt,_ff)
+	$(call run_stage,eco_route,ECO_DEF=5_5_eco_edit.def ECO_NETS=eco.nets \
+	  ECO_ROUTED=5_5_eco_routed.def)
+	$(call run_stage,eco_merge,ECO_INPUT=5_5_eco_edit.odb ECO_ROUTED=5_5_eco_routed.def \
+	  ECO_OUTPUT=5_5_eco.odb)
 
 $(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/net_names.tcl $(COMMON_TCL) $<)

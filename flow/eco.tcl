@@ -1,23 +1,28 @@
-# Post-route timing ECO of stixel: port-register clock leaves and hold repair on extracted
-# wires, one corner a session
+# Post-route timing ECO of stixel: edits on extracted wires, one corner a session
 #
-# The route stage repairs hold on global-route estimates. Extracted wires move some short
-# paths, and sign-off times those. This stage reads the routed block's OpenRCX extraction and
-# repairs hold in the func and shift modes, legalizes only the new cells, and routes the nets
-# that it touched. With nothing to change it writes the database unchanged.
+# The route stage repairs on global-route estimates. Extracted wires move some short paths and
+# some edges, and sign-off times those. This stage reads the routed block's OpenRCX
+# extraction, makes its edits at one corner, legalizes only the new and resized cells, and
+# takes the wires off every net that it touched. eco_route.tcl then routes those nets alone,
+# and eco_merge.tcl brings their wires back. With nothing to change it writes the database
+# unchanged.
 #
 # ECO_CORNER names the one corner that the session loads. With both corners loaded, the
 # timer gives the FF view of the register clock (a clock generated behind a gate) the SS
 # delays ahead of its gate, and the FF hold figures of the AXI4-Lite outputs came out 30 to
 # 60 ps worse than any single-corner timing of the same database. Sign-off times one corner
 # a session, so the ECO does too: the SS session first, which keeps SS setup in view, then
-# the FF session. ECO_INPUT and ECO_OUTPUT name the databases under RESULTS, ECO_REPORT the
-# report under the reports folder.
+# the FF session on its result. Both read the routed block's SPEF, since the nets that the SS
+# session touched are not routed yet. ECO_INPUT and ECO_OUTPUT name the databases under
+# RESULTS, ECO_NETS the list of touched nets that the session adds to, and ECO_REPORT the
+# report under the reports folder. ECO_DEF, where set, names a DEF copy of the output for
+# the routing session.
 #
 # The SS session also moves port registers that sit outside the specification's port skew
 # window (5% of the period from the mean clock arrival) onto a nearby leaf of the same
 # clock-gate domain whose arrival lies inside it, or sizes up the clock cells ahead of them,
-# and sizes up clock drivers whose edges at the register clock pins are slow.
+# gives slow register clock pins a buffer of their own, and buffers input ports that meet
+# logic directly. Both sessions repair signal edges and hold at their corner.
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/net_names.tcl
@@ -86,7 +91,6 @@ set old_insts [dict create]
 foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 set touched [dict create]
 proc touch { net } {
   if { $net != "NULL" && ![$net isSpecial] } {
@@ -279,36 +283,40 @@ if { $corner == "SS" } {
   }
 
   # Clock edges on extracted wires
-  # As in the tree stage: where a register clock pin's SS edge passes 80 ps (the
-  # specification allows 60 ps at TT), the cell that drives its net is sized up one step a
-  # round, all but the register clock gate.
-  for { set round 0 } { $round < 3 } { incr round } {
-    set drivers [dict create]
-    foreach pin [sta::all_registers -clock_pins] {
-      if { [get_property $pin slew_max] <= 80.0 } {
-        continue
-      }
-      set output [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if { $output != "NULL" } {
-        dict set drivers [[$output getInst] getName] [list [$output getInst] \
-          [get_property $pin slew_max] [get_full_name $pin]]
-      }
+  # The specification allows 60 ps at TT. Where a register clock pin's SS edge passes 68 ps,
+  # the slow pins of its net get a buffer of their own at their middle. In run 007 these were
+  # pointer staging registers on leaves of BUFx12 with up to 150 um of wire, which no larger
+  # driver mends. Their edges are wire-bound, so TT comes close to SS (178 ps at SS against
+  # 167 ps at TT), and each of the 13 pins over 60 ps at TT was over 71 ps at SS.
+  set slow [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > 68.0 } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow [[$iterm getNet] getName] [list $iterm $pin]
     }
-    set changed 0
-    dict for {name row} $drivers {
-      lassign $row driver slew pin
-      set from [[$driver getMaster] getName]
-      set to [next_size $from]
-      if { $to != "" && $driver != $register_gate } {
-        $driver swapMaster [[ord::get_db] findMaster $to]
-        lappend sized [format "round %d  %-40s %s -> %s  (%s edge %.1f ps)" $round $name $from \
-          $to $pin $slew]
-        incr changed
-      }
+  }
+  set clock_buffer [lindex $::tech_clock_buffers 0]
+  set index 0
+  dict for {name sinks} $slow {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach sink $sinks {
+      lassign $sink iterm pin
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
     }
-    if { $changed == 0 } {
-      break
-    }
+    set x [ord::dbu_to_microns [expr { $sum_x / [llength $sinks] }]]
+    set y [ord::dbu_to_microns [expr { $sum_y / [llength $sinks] }]]
+    incr index
+    insert_buffer -buffer_cell $clock_buffer -net $name -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_$index -net_name eco_clock_net_$index
+    set new_net [[lindex $sinks 0 0] getNet]
+    $new_net setSigType CLOCK
+    lappend sized [format "%-40s %s at (%.1f, %.1f) for %d pins of %s" \
+      [[[$new_net getFirstOutput] getInst] getName] $clock_buffer $x $y [llength $sinks] $name]
   }
 
   lassign [clock_times] times mean
@@ -324,7 +332,8 @@ if { $corner == "SS" } {
       }
     }
   }
-  puts $stream "\n[llength $sized] clock cells sized up for late port registers or slow edges"
+  puts $stream \
+    "\n[llength $sized] clock cells sized up or added for late port registers or slow edges"
   if { [llength $sized] > 0 } {
     puts $stream [join $sized \n]
   }
@@ -336,6 +345,143 @@ if { $corner == "SS" } {
     set edge [expr { max($edge, [get_property $pin slew_max]) }]
   }
   puts $stream [format "slowest register clock edge at SS: %.1f ps" $edge]
+}
+
+# Port buffers
+# Sign-off wants a buffer between each input port and its logic. The place stage takes
+# reg_phase's buffer away, since repair sized it up to reach the register clock gate's first
+# place and the gating check (review item R4) lost 190 ps by it. Now that the gate stands at
+# its pin, a buffer of the flow's port size goes in beside the port and is kept from resizing.
+if { $corner == "SS" } {
+  set port_buffer [lindex $::tech_min_buffer 0]
+  set buffered {}
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        set direct 1
+      }
+    }
+    if { !$direct } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+      -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+      -buffer_name eco_port_buffer_$name -net_name eco_port_net_$name
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    global_connect
+    $buffer setDoNotTouch 1
+    lappend port_buffers $buffer
+    lappend buffered "$name ([$buffer getName])"
+  }
+  puts $stream "\n[llength $buffered] input ports buffered: $buffered"
+}
+
+# Signal edges
+# Sign-off allows 320 ps at every pin and corner. Pins past 300 ps on extracted wires get a
+# stronger driver: a buffer or inverter two sizes up in its own flavour, any other cell one
+# size up, or, behind a cell at its largest, a port or a macro, a buffer beside the driver
+# that takes over the whole net.
+proc drive_strength { master } {
+  if { ![regexp {^(.+)x(\d+)(p(\d+))?(f?)_ASAP7_75t_(R|L|SL)$} $master -> base whole - \
+    fraction fast flavour] } {
+    return ""
+  }
+  if { $fraction eq "" } {
+    set fraction 0
+  }
+  return [list $base $flavour [expr { $whole + $fraction / 100.0 + ($fast eq "f" ? 0.5 : 0.0) }]]
+}
+proc larger_master { master steps } {
+  set strength [drive_strength $master]
+  if { $strength eq "" } {
+    return ""
+  }
+  lassign $strength base flavour drive
+  set ladder {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [drive_strength $name]
+      if { $other ne "" && [lindex $other 0] eq $base && [lindex $other 1] eq $flavour \
+        && [lindex $other 2] > $drive && $name ni $::tech_dont_use } {
+        lappend ladder [list [lindex $other 2] $name]
+      }
+    }
+  }
+  set ladder [lsort -real -index 0 $ladder]
+  if { [llength $ladder] == 0 } {
+    return ""
+  }
+  return [lindex $ladder [expr { min($steps, [llength $ladder]) - 1 }] 1]
+}
+set_max_transition 300 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators -digits 1
+set log [utl::teeStringEnd]
+set slow_nets [dict create]
+foreach {line name slew} [regexp -all -line -inline \
+  {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $log] {
+  if { [regexp {^(.*)/([^/]+)$} $name -> inst_name term_name] } {
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      utl::error FLW 62 "slew report names $name, which the database lacks"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+  } else {
+    set net [[$block findBTerm $name] getNet]
+  }
+  if { ![dict exists $slow_nets [$net getName]] } {
+    dict set slow_nets [$net getName] [list $net $name $slew]
+  }
+}
+set edge_changes {}
+set index 0
+dict for {net_name row} $slow_nets {
+  lassign $row net pin slew
+  set driver [$net getFirstOutput]
+  set to ""
+  if { $driver != "NULL" && ![[[$driver getInst] getMaster] isBlock] \
+    && ![[$driver getInst] isDoNotTouch] } {
+    set from [[[$driver getInst] getMaster] getName]
+    set to [larger_master $from [expr { [regexp {^(BUF|INV)} $from] ? 2 : 1 }]]
+  }
+  if { $to ne "" } {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $to]
+    lappend edge_changes [format "%-28s %s -> %s  (%s at %.1f ps)" [[$driver getInst] getName] \
+      $from $to $pin $slew]
+  } else {
+    if { $driver != "NULL" } {
+      lassign [$driver getAvgXY] ok x y
+    } else {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    incr index
+    set buffer eco_edge_buffer_${corner}_$index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer \
+      -net_name eco_edge_net_${corner}_$index
+    lappend edge_changes [format \
+      "%-28s BUFx4_ASAP7_75t_L after the driver of %s  (%s at %.1f ps)" $buffer $net_name \
+      $pin $slew]
+  }
+}
+puts $stream \
+  "\n[llength $edge_changes] drivers sized up or buffered for edges past 300 ps at $corner"
+if { [llength $edge_changes] > 0 } {
+  puts $stream [join $edge_changes \n]
 }
 
 # Hold repair
@@ -366,6 +512,14 @@ foreach inst [$block getInsts] {
 }
 puts $stream "\n[llength $added] cells added and [llength $resized] resized in all"
 
+# The port buffers are kept from repair only. Legalization, which skips cells marked so, may
+# move them.
+if { [info exists port_buffers] } {
+  foreach buffer $port_buffers {
+    $buffer setDoNotTouch 0
+  }
+}
+
 # Only the new and resized cells move: the rest stay locked through legalization.
 if { [llength $added] + [llength $resized] > 0 } {
   set locked {}
@@ -389,44 +543,40 @@ if { [llength $added] + [llength $resized] > 0 } {
 }
 check_placement -verbose
 
-# The touched nets lose their wires and are routed again
+# The touched nets lose their wires, and eco_route.tcl routes them with every other wire
+# held. The list of touched nets takes in the earlier session's.
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-set report_base $reports/[file rootname $::env(ECO_REPORT)]
-global_route -end_incremental -congestion_report_file ${report_base}_overflow.rpt
-set drc_report ${report_base}_drc.rpt
-file delete $drc_report
-if { [dict size $touched] > 0 } {
-  detailed_route -output_drc $drc_report -verbose 1
+set names [dict keys $touched]
+if { [info exists ::env(ECO_NETS_IN)] } {
+  set list_stream [open $results/$::env(ECO_NETS_IN)]
+  foreach name [split [string trim [read $list_stream]] \n] {
+    if { $name ne "" && [$block findNet $name] != "NULL" } {
+      lappend names $name
+    }
+  }
+  close $list_stream
 }
-puts $stream "[dict size $touched] nets routed again"
+set names [lsort -unique $names]
+set list_stream [open $results/$::env(ECO_NETS) w]
+puts -nonewline $list_stream [join $names \n]
+close $list_stream
+puts $stream "[dict size $touched] nets touched here, [llength $names] to route in all"
 
-check_placement -verbose
 check_keepout
 check_endpoints
 check_supplies
 check_macros
 write_stage $results/$::env(ECO_OUTPUT)
+if { [info exists ::env(ECO_DEF)] } {
+  write_def $results/$::env(ECO_DEF)
+}
 
-# Router results and slack after the ECO
-set markers 0
-if { [file exists $drc_report] } {
-  set drc [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-puts $stream "router violations $markers\n"
-# The database is written: an extraction now can't move its wires.
-if { [dict size $touched] > 0 } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set spef [file rootname $results/$::env(ECO_OUTPUT)]_after.spef
-  write_spef $spef
-  read_spef -corner $corner $spef
-}
-put_rows $stream "Extracted slack after the ECO at $corner (ps)" [slack_rows]
+# The touched nets keep their extracted parasitics of before here, and new nets have none,
+# so this table is an estimate. The finishing stage times the routed result.
+put_rows $stream "\nSlack after the edits at $corner, before routing (ps)" [slack_rows]
 close $stream

@@ -1,6 +1,7 @@
 # Setup slack after the clock tree against extracted slack, at the worst endpoints
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 read_tech
 set out $::env(RC_DIR)
 set endpoint_count 200
@@ -16,8 +17,16 @@ if { $::env(RC_VIEW) == "extracted" } {
     utl::error FLW 70 "$spef is missing or older than $::env(ROUTED_DB), run make rc-fit"
   }
   read_db $::env(ROUTED_DB)
+  rename_nets_apart
   read_constraints $::env(SDC_FILE)
+  # A SPEF that does not fit the database loses nets with a warning only
+  utl::teeStringBegin
   read_spef $spef
+  set spef_log [utl::teeStringEnd]
+  if { [regexp {WARNING STA-[0-9]+} $spef_log] } {
+    utl::error FLW 98 \
+      "the SPEF does not fit the database: [lindex [split [string trim $spef_log] \n] 0]"
+  }
   set seen [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoint_count \
     -endpoint_path_count 1 -sort_by_slack] {

@@ -3,8 +3,10 @@
 package require math::linearalgebra
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/net_names.tcl
 read_tech
 read_db $::env(ROUTED_DB)
+rename_nets_apart
 set_estimate_rc
 set_top_layer_rc
 set block [ord::get_db_block]
@@ -52,7 +54,14 @@ dict set platform clock [list [expr { 1e-9 * [est::wire_clk_resistance $scene] }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out/stixel.spef
+# A SPEF that does not fit the database loses nets with a warning only
+utl::teeStringBegin
 read_spef $out/stixel.spef
+set spef_log [utl::teeStringEnd]
+if { [regexp {WARNING STA-[0-9]+} $spef_log] } {
+  utl::error FLW 98 \
+    "the SPEF does not fit the database: [lindex [split [string trim $spef_log] \n] 0]"
+}
 
 # Routed nets
 # Wire capacitance is the net's capacitance less its pins', with coupling grounded as the

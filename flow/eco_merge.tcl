@@ -1,0 +1,56 @@
+# The ECO's routed nets back into its database
+#
+# eco_route.tcl routed the touched nets in a session read from DEF. Their wiring is encoded
+# here into the ECO's database, whose other wires never left it. The database's own DEF must
+# then give each of those nets exactly the wiring that the router wrote. ECO_INPUT and
+# ECO_OUTPUT name the databases, ECO_ROUTED the routing session's DEF, all under RESULTS.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/def_routes.tcl
+set results $::env(RESULTS)
+read_db $results/$::env(ECO_INPUT)
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+set routes [def_net_routes $results/$::env(ECO_ROUTED)]
+dict for {name routing} $routes {
+  set net [def_find_net $block $name]
+  if { $net == "NULL" } {
+    utl::error FLW 95 "routed net $name is not in the database"
+  }
+  encode_def_routing $net $routing
+}
+
+# Every net of two pins or more is routed
+set open {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" \
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend open [$net getName]
+  }
+}
+if { [llength $open] > 0 } {
+  utl::error FLW 96 "[llength $open] nets are not routed: [lrange $open 0 9]"
+}
+
+# The merged wiring reads back as the router wrote it
+set check_def $::env(FLOW_BUILD)/eco_merge_check.def
+write_def $check_def
+set merged [def_net_routes $check_def]
+set differ {}
+dict for {name routing} $routes {
+  if { ![dict exists $merged $name] || [dict get $merged $name] ne $routing } {
+    lappend differ $name
+  }
+}
+file delete $check_def
+if { [llength $differ] > 0 } {
+  utl::error FLW 97 "[llength $differ] merged nets differ from the router's: [lrange $differ 0 9]"
+}
+set stream [open $reports/eco_route.rpt a]
+puts $stream "[dict size $routes] nets merged into $::env(ECO_OUTPUT), each as routed"
+close $stream
+
+check_keepout
+check_macros
+write_stage $results/$::env(ECO_OUTPUT)
