@@ -113,32 +113,39 @@ $(RESULTS)/5_3_grt.odb: $(FLOW_BUILD)/stamps/route
 $(RESULTS)/5_4_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route)
 
-# One corner a session, SS and then FF on the SS session's result, each a stage of its own.
-# Both read the SPEF of a session that only extracts the routed block. The FF stage then
-# routes the nets that either session touched, with every other wire held, and merges them
-# back into its database.
-ECO_TCL := flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(COMMON_TCL)
-ECO_ROUTE_TCL := flow/eco_route.tcl flow/eco_merge.tcl flow/def_routes.tcl
+# An ECO round: one corner a session, SS and then FF on the SS session's result, both on
+# the SPEF of a session that only extracts the round's input. The nets that either session
+# touched are then routed with every other wire held, and merged back. Arguments: the input
+# database, the round's name and the output database, under RESULTS.
+define eco_round
+	$(call run_stage,extract,EXTRACT_DB=$(1) EXTRACT_SPEF=$(basename $(1)).spef,_$(2))
+	$(call run_stage,eco,ECO_CORNER=SS ECO_INPUT=$(1) ECO_SPEF=$(basename $(1)).spef \
+	  ECO_OUTPUT=5_5_$(2)_ss.odb ECO_NETS=$(2)_ss.nets ECO_REPORT=$(2)_ss.rpt,_$(2)_ss)
+	$(call run_stage,eco,ECO_CORNER=FF ECO_INPUT=5_5_$(2)_ss.odb ECO_SPEF=$(basename $(1)).spef \
+	  ECO_NETS_IN=$(2)_ss.nets ECO_NETS=$(2).nets ECO_OUTPUT=5_5_$(2)_edit.odb \
+	  ECO_DEF=5_5_$(2)_edit.def ECO_REPORT=$(2)_ff.rpt,_$(2)_ff)
+	$(call run_stage,eco_route,ECO_DEF=5_5_$(2)_edit.def ECO_NETS=$(2).nets \
+	  ECO_ROUTED=5_5_$(2)_routed.def ECO_REPORT=$(2)_route.rpt,_$(2))
+	$(call run_stage,eco_merge,ECO_INPUT=5_5_$(2)_edit.odb ECO_ROUTED=5_5_$(2)_routed.def \
+	  ECO_OUTPUT=$(3) ECO_REPORT=$(2)_route.rpt,_$(2))
+endef
 
-$(FLOW_BUILD)/stamps/eco_ss: $(RESULTS)/5_4_route.odb FORCE
+# Two rounds. A net that a session makes has no parasitics in that session, so the first
+# round's new clock buffers and hold buffers are timed on extracted wires only in the second.
+ECO_TCL := flow/eco.tcl flow/extract.tcl flow/net_names.tcl flow/eco_route.tcl \
+  flow/eco_merge.tcl flow/def_routes.tcl flow/wire_shapes.tcl $(COMMON_TCL)
+
+$(FLOW_BUILD)/stamps/eco_1: $(RESULTS)/5_4_route.odb FORCE
 	$(call stamp,$(ECO_TCL) $<)
 
-$(RESULTS)/5_5_eco_ss.odb: $(FLOW_BUILD)/stamps/eco_ss
-	$(call run_stage,extract,EXTRACT_DB=5_4_route.odb EXTRACT_SPEF=5_4_route.spef,_route)
-	$(call run_stage,eco,ECO_CORNER=SS ECO_INPUT=5_4_route.odb ECO_SPEF=5_4_route.spef \
-	  ECO_OUTPUT=5_5_eco_ss.odb ECO_NETS=eco_ss.nets ECO_REPORT=eco_ss.rpt,_ss)
+$(RESULTS)/5_5_eco_1.odb: $(FLOW_BUILD)/stamps/eco_1
+	$(call eco_round,5_4_route.odb,eco_1,5_5_eco_1.odb)
 
-$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_ss.odb FORCE
-	$(call stamp,$(ECO_TCL) $(ECO_ROUTE_TCL) $<)
+$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_1.odb FORCE
+	$(call stamp,$(ECO_TCL) $<)
 
 $(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call run_stage,eco,ECO_CORNER=FF ECO_INPUT=5_5_eco_ss.odb ECO_SPEF=5_4_route.spef \
-	  ECO_NETS_IN=eco_ss.nets ECO_NETS=eco.nets ECO_OUTPUT=5_5_eco_edit.odb \
-	  ECO_DEF=5_5_eco_edit.def ECO_REPORT=eco_ff.rpt,_ff)
-	$(call run_stage,eco_route,ECO_DEF=5_5_eco_edit.def ECO_NETS=eco.nets \
-	  ECO_ROUTED=5_5_eco_routed.def)
-	$(call run_stage,eco_merge,ECO_INPUT=5_5_eco_edit.odb ECO_ROUTED=5_5_eco_routed.def \
-	  ECO_OUTPUT=5_5_eco.odb)
+	$(call eco_round,5_5_eco_1.odb,eco_2,5_5_eco.odb)
 
 $(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/net_names.tcl $(COMMON_TCL) $<)

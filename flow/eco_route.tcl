@@ -2,13 +2,17 @@
 #
 # A detailed_route on the routed block works through the whole die: after a handful of cell
 # changes its first pass took 65 minutes and left 1,105 markers. Here every net that still has
-# its wires becomes a special net for the session, so the router sees its wires as fixed
-# shapes and routes only the nets that the ECO left unrouted. The session reads the ECO's DEF
+# its wires becomes a special net for the session, with its wires copied shape by shape into
+# special wiring, which the router keeps off as it keeps off the power grid. A special net's
+# regular wires it reads but does not keep off: held that way, the first ECO of run 007 came
+# out with 0 router markers and 800 shorts. The router then routes only the nets that the ECO
+# left unrouted. The session reads the ECO's DEF
 # rather than its database, so that pin access is computed afresh for the nets it routes,
 # and writes a DEF whose wiring eco_merge.tcl takes back. ECO_DEF and ECO_ROUTED name the
-# DEF files under RESULTS, ECO_NETS the list of touched nets.
+# DEF files under RESULTS, ECO_NETS the list of touched nets, ECO_REPORT the report.
 
 source $::env(TECH_TCL)
+source $::env(FLOW_DIR)/wire_shapes.tcl
 read_lef $::tech_lef
 foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] {
   read_lef $lef
@@ -17,7 +21,8 @@ set results $::env(RESULTS)
 read_def $results/$::env(ECO_DEF)
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
-set stream [open $reports/eco_route.rpt w]
+set report_base $reports/[file rootname $::env(ECO_REPORT)]
+set stream [open $reports/$::env(ECO_REPORT) w]
 
 set list_stream [open $results/$::env(ECO_NETS)]
 set touched [split [string trim [read $list_stream]] \n]
@@ -34,6 +39,17 @@ foreach net [$block getNets] {
     continue
   }
   if { [$net getWire] != "NULL" } {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach_wire_shape $net item {
+      if { [lindex $item 0] eq "wire" } {
+        lassign $item - layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
+      } else {
+        lassign $item - via x y
+        odb::dbSBox_create $swire $via $x $y COREWIRE
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
     $net setSpecial
     incr held
   } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
@@ -53,10 +69,11 @@ if { [llength $stray] > 0 } {
 set_routing_layers -signal $::tech_min_routing_layer-$::tech_max_routing_layer \
   -clock $::tech_min_clock_routing_layer-$::tech_max_routing_layer
 set_global_routing_layer_adjustment $::tech_min_routing_layer-$::tech_max_routing_layer 0.25
-global_route -congestion_report_file $reports/eco_route_overflow.rpt
-set drc_report $reports/eco_route_drc.rpt
+global_route -congestion_report_file ${report_base}_overflow.rpt
+set drc_report ${report_base}_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+# A route that has not converged by pass 30 will not: its markers lie against held wires.
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
 
 set markers 0
 if { [file exists $drc_report] } {
