@@ -120,3 +120,37 @@ proc encode_def_routing { net routing } {
   $encoder end
   odb::delete_dbWireEncoder $encoder
 }
+
+# RECT patches of a DEF wiring text, as {layer_name x1 y1 x2 y2}
+# dbWirePathItr passes over a wire's RECT patches, so they are read from the DEF.
+proc def_routing_patches { routing } {
+  set tokens [regexp -all -inline {\S+} $routing]
+  set count [llength $tokens]
+  set patches {}
+  set layer ""
+  set x 0
+  set y 0
+  for { set index 0 } { $index < $count } { incr index } {
+    set token [lindex $tokens $index]
+    if { $index == 0 } {
+      set layer $token
+    } elseif { $token eq "NEW" } {
+      incr index
+      set layer [lindex $tokens $index]
+    } elseif { $token eq "(" } {
+      lassign [lrange $tokens [expr { $index + 1 }] [expr { $index + 2 }]] px py
+      if { $px ne "*" } {
+        set x $px
+      }
+      if { $py ne "*" } {
+        set y $py
+      }
+    } elseif { $token eq "RECT" } {
+      lassign [lrange $tokens [expr { $index + 2 }] [expr { $index + 5 }]] dx1 dy1 dx2 dy2
+      lappend patches [list $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] \
+        [expr { $x + $dx2 }] [expr { $y + $dy2 }]]
+      incr index 6
+    }
+  }
+  return $patches
+}

@@ -25,14 +25,6 @@ dict for {name routing} $routes {
   lappend merged_nets $net
 }
 
-# No merged wire overlaps another net's wire on its layer
-# The router does not check its routes against held wires that it fails to see as fixed, so
-# the shorts are looked for here, over every regular net.
-set shorts [wire_shorts $merged_nets 20]
-if { [llength $shorts] > 0 } {
-  utl::error FLW 99 "merged wires short to other nets: [join $shorts {; }]"
-}
-
 # Every net of two pins or more is routed
 set open {}
 foreach net [$block getNets] {
@@ -59,6 +51,22 @@ file delete $check_def
 if { [llength $differ] > 0 } {
   utl::error FLW 97 "[llength $differ] merged nets differ from the router's: [lrange $differ 0 9]"
 }
+
+# No merged wire overlaps or touches another net's wire on its layer
+# The router does not check its routes against held wires that it fails to see as fixed, so
+# the shorts are looked for here, over every regular net, RECT patches included.
+set patches [dict create]
+dict for {name routing} $merged {
+  set net [def_find_net $block $name]
+  if { $net != "NULL" } {
+    dict set patches [$net getName] [def_routing_patches $routing]
+  }
+}
+set shorts [wire_shorts $merged_nets 20 $patches]
+if { [llength $shorts] > 0 } {
+  utl::error FLW 99 "merged wires short to other nets: [join $shorts {; }]"
+}
+
 set stream [open $reports/$::env(ECO_REPORT) a]
 puts $stream "[dict size $routes] nets merged into $::env(ECO_OUTPUT), each as routed, no shorts"
 close $stream

@@ -3,7 +3,8 @@
 # A detailed_route on the routed block works through the whole die: after a handful of cell
 # changes its first pass took 65 minutes and left 1,105 markers. Here every net that still has
 # its wires becomes a special net for the session, with its wires copied shape by shape into
-# special wiring, which the router keeps off as it keeps off the power grid. A special net's
+# special wiring, which the router keeps off as it keeps off the power grid. The wire
+# iterator passes over RECT patches, so those come from the DEF. A special net's
 # regular wires it reads but does not keep off: held that way, the first ECO of run 007 came
 # out with 0 router markers and 800 shorts. The router then routes only the nets that the ECO
 # left unrouted. The session reads the ECO's DEF
@@ -13,6 +14,7 @@
 
 source $::env(TECH_TCL)
 source $::env(FLOW_DIR)/wire_shapes.tcl
+source $::env(FLOW_DIR)/def_routes.tcl
 read_lef $::tech_lef
 foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] {
   read_lef $lef
@@ -31,6 +33,13 @@ close $list_stream
 # Held and open nets
 # A net without wires that the ECO did not touch would be routed here too, so it is counted
 # apart: only nets of fewer than two pins may be open outside the list.
+set def_patches [dict create]
+dict for {name routing} [def_net_routes $results/$::env(ECO_DEF)] {
+  set net [def_find_net $block $name]
+  if { $net != "NULL" } {
+    dict set def_patches [$net getName] [def_routing_patches $routing]
+  }
+}
 set held 0
 set open {}
 set stray {}
@@ -47,6 +56,13 @@ foreach net [$block getNets] {
       } else {
         lassign $item - via x y
         odb::dbSBox_create $swire $via $x $y COREWIRE
+      }
+    }
+    if { [dict exists $def_patches [$net getName]] } {
+      foreach patch [dict get $def_patches [$net getName]] {
+        lassign $patch layer_name x1 y1 x2 y2
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2 \
+          COREWIRE
       }
     }
     odb::dbWire_destroy [$net getWire]

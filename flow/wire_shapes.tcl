@@ -51,22 +51,32 @@ proc shape_boxes { item } {
   return $boxes
 }
 
-# Pairs of different nets whose wire shapes overlap on one layer, among nets and against
-# every other regular net's wire: at most limit pairs, as {net net layer x y}
-proc wire_shorts { nets limit } {
+# Pairs of different nets whose wire shapes overlap or touch on one layer, among nets and
+# against every other regular net's wire: at most limit pairs, as {net net layer x y}.
+# patches holds each net's RECT patches by name (def_routing_patches), which the wire
+# iterator leaves out.
+proc net_boxes { net patches } {
+  set boxes {}
+  foreach_wire_shape $net item {
+    lappend boxes {*}[shape_boxes $item]
+  }
+  if { [dict exists $patches [$net getName]] } {
+    lappend boxes {*}[dict get $patches [$net getName]]
+  }
+  return $boxes
+}
+proc wire_shorts { nets limit patches } {
   set block [ord::get_db_block]
   set bin [expr { 2 * [$block getDefUnits] }]
   set grid [dict create]
   set names [dict create]
   foreach net $nets {
     dict set names [$net getName] 1
-    foreach_wire_shape $net item {
-      foreach box [shape_boxes $item] {
-        lassign $box layer x1 y1 x2 y2
-        for { set gx [expr { $x1 / $bin }] } { $gx <= $x2 / $bin } { incr gx } {
-          for { set gy [expr { $y1 / $bin }] } { $gy <= $y2 / $bin } { incr gy } {
-            dict lappend grid $layer,$gx,$gy [list [$net getName] $x1 $y1 $x2 $y2]
-          }
+    foreach box [net_boxes $net $patches] {
+      lassign $box layer x1 y1 x2 y2
+      for { set gx [expr { $x1 / $bin }] } { $gx <= $x2 / $bin } { incr gx } {
+        for { set gy [expr { $y1 / $bin }] } { $gy <= $y2 / $bin } { incr gy } {
+          dict lappend grid $layer,$gx,$gy [list [$net getName] $x1 $y1 $x2 $y2]
         }
       }
     }
@@ -78,26 +88,24 @@ proc wire_shorts { nets limit } {
       continue
     }
     set name [$net getName]
-    foreach_wire_shape $net item {
-      foreach box [shape_boxes $item] {
-        lassign $box layer x1 y1 x2 y2
-        for { set gx [expr { $x1 / $bin }] } { $gx <= $x2 / $bin } { incr gx } {
-          for { set gy [expr { $y1 / $bin }] } { $gy <= $y2 / $bin } { incr gy } {
-            if { ![dict exists $grid $layer,$gx,$gy] } {
-              continue
-            }
-            foreach other [dict get $grid $layer,$gx,$gy] {
-              lassign $other other_name ox1 oy1 ox2 oy2
-              if { $other_name ne $name && $x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 \
-                && $y2 > $oy1 && ![dict exists $seen $name,$other_name] } {
-                dict set seen $name,$other_name 1
-                dict set seen $other_name,$name 1
-                lappend shorts [list $name $other_name $layer \
-                  [ord::dbu_to_microns [expr { max($x1, $ox1) }]] \
-                  [ord::dbu_to_microns [expr { max($y1, $oy1) }]]]
-                if { [llength $shorts] >= $limit } {
-                  return $shorts
-                }
+    foreach box [net_boxes $net $patches] {
+      lassign $box layer x1 y1 x2 y2
+      for { set gx [expr { $x1 / $bin }] } { $gx <= $x2 / $bin } { incr gx } {
+        for { set gy [expr { $y1 / $bin }] } { $gy <= $y2 / $bin } { incr gy } {
+          if { ![dict exists $grid $layer,$gx,$gy] } {
+            continue
+          }
+          foreach other [dict get $grid $layer,$gx,$gy] {
+            lassign $other other_name ox1 oy1 ox2 oy2
+            if { $other_name ne $name && $x1 <= $ox2 && $x2 >= $ox1 && $y1 <= $oy2 \
+              && $y2 >= $oy1 && ![dict exists $seen $name,$other_name] } {
+              dict set seen $name,$other_name 1
+              dict set seen $other_name,$name 1
+              lappend shorts [list $name $other_name $layer \
+                [ord::dbu_to_microns [expr { max($x1, $ox1) }]] \
+                [ord::dbu_to_microns [expr { max($y1, $oy1) }]]]
+              if { [llength $shorts] >= $limit } {
+                return $shorts
               }
             }
           }
