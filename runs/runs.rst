@@ -149,3 +149,23 @@ only where the run measured them.
      - 0 (router)
      - 7,327
      - 51,679
+   * - :doc:`008_eco_held_routing`
+     - 09f9105 (RTL of 0d9a90c)
+     - ECO, one round, held wires unseen (attempt A)
+     - +5.0 (sign-off)
+     - 0
+     - -14.9 (FF, sign-off)
+     - not run
+     - 804 shorts (sign-off)
+     - 7,335
+     - not kept
+   * - :doc:`008_eco_held_routing`
+     - d4fdd56 (RTL of 0d9a90c)
+     - ECO (two rounds), GDS, sign-off
+     - +4.0 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - not run
+     - 0 (sign-off routing, DRC, LVS)
+     - 7,337
+     - 51,772

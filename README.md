@@ -13,19 +13,18 @@ OpenROAD stages.
 ![Placed block, run 007](runs/layout.png)
 
 The block is **not signed off**. It has been taken from the RTL to a routed
-GDS (run 005) and the full sign-off ran on it in both modes (run 006):
-SIGNOFF FAIL, with the checks `rtl`, `slack`, `clocks` and `electrical`
-failing and every miss listed in `signoff/pending`. The flow of commits
-6deeabf and a47f173 answers those misses in the flow (run 007: synthesis
-naming for `rtl`, tie and port buffers, clock-tree skew, and a post-route
-ECO stage for hold, late port registers and slow clock edges). Run 007's
-detailed route finished with 0 markers on its second attempt, after 4 h 49
-min. Its ECO stage was stopped (the first router pass of its SS session left
-1,105 markers after 65 minutes), and the routed database went through the
-finishing stage and the whole sign-off as it was: `rtl` and the port
-registers now pass, and hold at FF (-9.5 ps), clock slew at TT, signal slew
-on 7 pins and `reg_phase`'s port buffer fail (`signoff/pending`). The table
-gives those figures where a row names run 007.
+GDS (run 005) and the full sign-off ran on it in both modes (run 006). Run
+007 rebuilt the flow's answer to run 006's misses (synthesis naming for
+`rtl`, tie and port buffers, clock-tree skew) and routed clean after 4 h 49
+min of detailed routing. Run 008 took run 007's routed database through the
+rebuilt ECO stage, which routes only the nets that it changed with every
+other wire held, then the finishing stage and the whole sign-off. The table
+gives run 008's figures where a row names it, and `signoff/pending` lists
+every miss with its figure. Run 008's sign-off (flow of commit d4fdd56)
+passed every check in both modes, and failed only on three pending rows
+under which nothing failed any more (hold, clock slew, signal slew and port
+buffers). Those rows are now removed, and no sign-off has yet run with the
+pending list as it stands, so the block is not signed off until one does.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
@@ -35,81 +34,86 @@ freeze, from 53% starting utilization of the first synthesis, is a die of
 
 ## Targets and results
 
-Figures come from run 005 (the flow of commit 2ff33d7 on the RTL of 0d9a90c)
-and its sign-off run 006, both in `runs/`, unless the row names run 007.
-Run 007's sign-off figures come from its routed database before the ECO
-stage, put through the finishing stage and the whole sign-off with a copy of
-the configuration (flow of commit f3f13ec, record in `runs/`).
+Figures come from run 008 (run 007's routed database through the ECO stage
+and the finishing stage of commit d4fdd56, on the RTL of 0d9a90c) and its
+sign-off, recorded in `runs/`, unless the row names another run.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +27.5 ps (sign-off, func, SS, run 007 before its ECO); +21.6 ps in run 006 | met |
-| Hold at SS, TT and FF, both modes | >= 0 | run 007 before its ECO: +2.6 ps at SS, +7.5 ps at TT, -9.5 ps at FF (23 endpoints at SRAM address pins, both modes) | missed |
-| Port registers near the mean clock arrival | 56.1 ps | 51.3 ps at SS, 0 of 403 over (run 007 before its ECO); 94.1 ps, 243 over in run 006 | met |
-| Clock slew at TT | 60 ps | 167.45 ps on 13 of 6,632 pins in the pointer staging (run 007 before its ECO); 88.4 ps on 30 pins in run 006 | missed |
-| Slew, capacitance, port buffers | Liberty and SDC limits | run 007 before its ECO: 0.352 ns against 0.32 ns on 7 pins at SS, `reg_phase` unbuffered (one tie cell with 153 loads and 33 unbuffered inputs in run 006) | missed |
-| Final netlist against the RTL (`rtl`) | every register matches | passes on run 007's final netlist (7 of 7; 75 of 23,230 points on random cycles); 190 registers differed in run 006, before synthesis kept arrays as registers | met |
-| Cells at synthesis | about 47,000 (ceiling 94,000) | run 007: 43,970, 51,679 routed (43,835 and 50,671 in run 005) | met |
-| Outline | 1.25:1 at 53% starting utilization | 287.5 x 230.0 um core, 1.2498:1, 53.01% | met, frozen |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +4.0 ps (sign-off, func, SS; the R4 gating check from `reg_phase`, which the ECO's port buffer costs about 22 ps); +27.5 ps in run 007 before its ECO | met |
+| Hold at SS, TT and FF, both modes | >= 0 | +6.5 ps at SS, +9.4 ps at TT, +4.9 ps at FF | met |
+| Port registers near the mean clock arrival | 56.1 ps | 34.8 ps at SS, 0 of 403 over | met |
+| Clock slew at TT | 60 ps | 56.79 ps, 0 of 6,632 pins over | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | worst slew 0.289 ns at SS, 0.276 ns at FF against 0.32 ns; every input buffered | met |
+| Final netlist against the RTL (`rtl`) | every register matches | passes (7 of 7; 75 of 23,230 points on random cycles) | met |
+| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,970 at synthesis, 51,772 routed | met |
+| Outline | 1.25:1 at 53% starting utilization | 287.5 x 230.0 um core, 1.2498:1, 53.04% | met, frozen |
 | Column period (`bench_column_cycles`) | 160 cycles | 146 | met |
 | Frame with trace-back (`bench_frame_cycles`) | 80,000 cycles | 71,177 | met |
 | Trace-back step (`bench_traceback_step_cycles`) | 4 cycles | 2 | met |
-| SLVT share of cells | at most 25% | 11.80% on run 007's routed database (13.8% in run 005) | met |
-| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 on run 007's routed database | met |
-| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on run 007's routed database | met |
+| SLVT share of cells | at most 25% | 11.78% (`make check-final`) | met |
+| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 on the final database | met |
+| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on the final database | met |
 | No unknown control output after reset | four-state simulation | `make check-xprop` passes | met |
-| Static IR drop, func | 2.5% per rail | 0.96% VDD, 0.90% VSS at 72.9 mW (sign-off, run 007 before its ECO, SRAMs at their assumed power); 1.13% in run 006 | met |
-| Static IR drop, shift | 2.5% per rail | 0.33% VDD, 0.34% VSS (`make shift-ir` on run 007's routed database before its ECO, own script, estimate with the SRAMs' assumed power; the same in run 005 at 35.2 mW) | met |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches (run 007's sign-off; mutants 29 of 30 and 18 of 20) | met |
-| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | run 007: 59.0% of nets, 103 of 200 endpoints, with 339 nets' parasitics lost in the scripts' SPEF reads (STA-1652), so not yet a fair figure; 60.8% and 134 in run 005 | missed |
-| Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +43.6, -35.2, +20.3, -31.4 ps, all covered (`make margins`) | met on run 005 |
-| Routing, DRC, LVS | no marker beyond a stock block's | run 007 before its ECO: 0 router markers, DRC passes on 144 of 720 windows, LVS passes (metal traced to pins) | met |
+| Static IR drop, func | 2.5% per rail | 0.96% VDD, 0.90% VSS at 72.9 mW (sign-off, SRAMs at their assumed power) | met |
+| Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS (`make shift-ir`, own script, estimate with the SRAMs' assumed power) | met |
+| Coverage | 90% lines and branches | passes (run 007's figures: 100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20) | met |
+| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 59.0% of nets (74.5% on net capacitance), 103 of 200 endpoints (run 007's routed database) | missed |
+| Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +16.5, -2.4, +12.0, -12.5 ps, all covered (`make margins`; last figure is the flow's own two-corner report) | met |
+| Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations, 0 shorts and opens; DRC passes on 144 of 720 windows; LVS passes (metal traced to pins) | met |
 
 ## Open items
 
-- Every failing sign-off item is in `signoff/pending` with its figure from
-  run 007 before its ECO stage. Hold at FF (SRAM address pins) is what the
-  ECO's FF session is for, and the 13 slow clock pins are what its SS
-  session's driver sizing is for. `reg_phase` lost its port buffer on
-  purpose (repair had sized it to BUFx12f, which cost the R4 gating check
-  190 ps), and sign-off wants one: a small buffer kept from resizing would
-  serve both.
+- Sign-off must run once more with the pending list as it now stands
+  (only `rc_fit`); run 008's last sign-off failed only on the stale rows.
 - Detailed routing is the flow's long pole. On run 007's global-route
   database the router took 4 h 49 min with 8 threads here (17,040 markers
-  after pass 0, 24 after pass 3, 0 after pass 6), and each ECO session routes
-  the whole die again, so `make signoff` from an empty build folder spends
-  nearly six hours before it reaches the ECO stage. The markers come from
-  pin access among the standard cells (M2 end-of-line keep-out above all),
+  after pass 0, 24 after pass 3, 0 after pass 6), so `make signoff` from an
+  empty build folder takes about seven hours. The markers come from pin
+  access among the standard cells (M2 end-of-line keep-out above all),
   spread over the middle band and the SRAM channels. We have not found why
   the same route took 1.4 times as long as in the first attempt.
-- The `eco` stage (`flow/eco.tcl`, `flow/extract.tcl`) has not finished on
-  a routed database. It runs once for SS and once for FF, each session with
-  one corner loaded and the SPEF of a session that only extracts, and each
-  session's detailed route works through the whole die: on run 007 the SS
-  session's first pass took 65 minutes and left 1,105 markers, where the
-  session had changed a handful of cells. Its SS session moves or advances
-  late port registers and sizes up clock drivers where an SS edge passes
-  80 ps. One router run for both corners, or the same repairs made before
-  detailed routing, would cost less.
-- The flow's own reports up to global route load both corners in one
-  session, and there the register clock's capture path at FF takes SS
-  delays, which shows hold misses at the AXI4-Lite outputs that sign-off
-  does not see. The tree and route stages' repair still works on them; the
-  `eco` stage times one corner a session.
+- The ECO stage routes its changed nets in a session of their own with
+  every other wire copied into special wiring (`flow/eco_route.tcl`), and
+  merges the result back (`flow/eco_merge.tcl`). The router does not check
+  fixed shapes against each other, so the stage itself releases every net
+  with M1 or M2 on an added or resized cell, and the merge looks for shorts
+  (same-layer overlap or touch) between the merged wires and every other
+  regular net. It does not look for spacing faults; those are left to the
+  router, which keeps its routes clear of the held wiring, and to sign-off.
+  The OpenDB wire iterator passes over RECT patches, so those are read from
+  the DEF. On run 007 a round took 15 to 35 minutes, most of it in the
+  router's passes over the whole die.
+- A session's new nets (clock and hold buffers) have no parasitics in that
+  session, so the ECO runs two rounds. After round 1, hold at FF missed by
+  5.9 ps behind the new clock buffers of the pointer staging; round 2
+  repaired it on extracted wires.
+- `reg_phase`'s port buffer comes from the ECO's SS session, not from the
+  place stage, which still removes it on purpose (a buffer sized up by
+  repair cost the R4 gating check 190 ps). The ECO's BUFx2, kept from
+  repair, costs that check about 22 ps at SS (+5.0 ps in sign-off on run
+  008's first attempt).
+- The flow's own reports (tree, global route, finishing stage) load both
+  corners in one session. There the register clock's capture path at FF
+  takes SS delays, and the finishing report reads the R4 gating check at
+  +4.4 ps where sign-off, one corner a session, reads more, so the last row
+  of `make margins` is the flow's figure, not sign-off's. The `eco` stage
+  times one corner a session.
 - Shift-mode IR drop comes from our own script (`make shift-ir`): a static
   solve at TT from a 300-cycle random scan load, with no dynamic drop, one
   seed, and the SRAMs at their assumed power. Sign-off does not judge it.
 - DRC ran on 144 of the die's 720 windows, as sign-off draws them.
 - Three mutants survive (`signoff run --only mutants` on commit 2c93bb1:
-  29 of 30 and 18 of 20 caught, against 28 and 17 before the interface
-  document fixed the restart latency and the testbench checked it). The
-  testbench notes say why no port or register shows them, from reading and
-  traces, not from a proof.
-- The per-layer RC fit misses both targets; the stages do not use the
-  fitted values. `scripts/fit_rc.tcl` and `scripts/check_rc_slack.tcl` still
-  read a SPEF whose nets named after their buffers come out as instance pins
-  (STA-1652), so they need the same renaming as the flow before their
-  figures count.
+  29 of 30 and 18 of 20 caught). The testbench notes say why no port or
+  register shows them, from reading and traces, not from a proof.
+- The per-layer RC fit misses both targets, and the stages do not use the
+  fitted values. With the nets renamed apart before extraction (no SPEF
+  warning now, and the scripts stop on any), run 007 gives 59.0% of nets
+  over 20 um within 15% on wire capacitance (74.5% on net capacitance, pins
+  included, at global route) and 103 of 200 endpoints within 30 ps, the
+  same as before the renaming. The spread is per net (-21.9% to +49.1% from
+  the 5th to the 95th percentile, median -1.8%), which per-layer values
+  cannot follow.
 
 ## Layout of the repository
 
@@ -148,10 +152,10 @@ database. It takes about 15 minutes on 8 cores.
 signoff/stixel.toml` in both modes and then the project's own scripts (scan
 flush, four-state simulation, floorplan and SLVT checks on the final
 database, shift-mode IR drop, RC fit and check, stage margins). Each step
-runs, and the target fails if any failed. In run 007, on 8 threads, the
-stages up to global route took about 50 minutes from an empty build folder,
-the detailed route 4 h 49 min, and each of the two ECO sessions routes the
-whole die again.
+runs, and the target fails if any failed. In runs 007 and 008, on 8
+threads, the stages up to global route took about 50 minutes from an empty
+build folder, the detailed route 4 h 49 min, the two ECO rounds about an
+hour together, and the finishing stage 5 minutes.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the content of
