@@ -177,3 +177,11 @@ that remains (``rc_fit`` only). Own scripts on the final database:
 ``check-xprop`` pass, shift-mode IR 0.329% / 0.341%, ``make margins`` pass.
 Not run on this database: ``rc-fit`` and ``rc-check``, which measure the
 routed database before any post-route repair (run 007's, above).
+
+With those rows removed, the whole sign-off ran again on the same database
+(``--out build/signoff/confirm``, 40 minutes)::
+
+    SIGNOFF PASS stixel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The RC fit (``rc_fit`` in ``signoff/pending``) is the project's own target
+and still misses.

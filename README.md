@@ -12,19 +12,13 @@ OpenROAD stages.
 
 ![Placed block, run 007](runs/layout.png)
 
-The block is **not signed off**. It has been taken from the RTL to a routed
-GDS (run 005) and the full sign-off ran on it in both modes (run 006). Run
-007 rebuilt the flow's answer to run 006's misses (synthesis naming for
-`rtl`, tie and port buffers, clock-tree skew) and routed clean after 4 h 49
-min of detailed routing. Run 008 took run 007's routed database through the
-rebuilt ECO stage, which routes only the nets that it changed with every
-other wire held, then the finishing stage and the whole sign-off. The table
-gives run 008's figures where a row names it, and `signoff/pending` lists
-every miss with its figure. Run 008's sign-off (flow of commit d4fdd56)
-passed every check in both modes, and failed only on three pending rows
-under which nothing failed any more (hold, clock slew, signal slew and port
-buffers). Those rows are now removed, and no sign-off has yet run with the
-pending list as it stands, so the block is not signed off until one does.
+`signoff run signoff/stixel.toml` gives **SIGNOFF PASS** on run 008 (flow of
+commit d4fdd56): run 007's routed database taken through the rebuilt ECO
+stage, which routes only the nets that it changed with every other wire
+held, and the finishing stage. All 29 checks pass in both modes. The work is
+not complete: the per-layer RC fit, one of the two flow deliverables, misses
+its targets and stands in `signoff/pending` (`rc_fit`). The table gives run
+008's figures where no other run is named.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
@@ -64,8 +58,6 @@ sign-off, recorded in `runs/`, unless the row names another run.
 
 ## Open items
 
-- Sign-off must run once more with the pending list as it now stands
-  (only `rc_fit`); run 008's last sign-off failed only on the stale rows.
 - Detailed routing is the flow's long pole. On run 007's global-route
   database the router took 4 h 49 min with 8 threads here (17,040 markers
   after pass 0, 24 after pass 3, 0 after pass 6), so `make signoff` from an
