@@ -237,7 +237,7 @@ rc-fit:
 
 rc-check:
 	@mkdir -p $(RC_DIR)
-	@rm -f $(RC_DIR)/endpoints.txt $(RC_DIR)/rc_check.rpt
+	@rm -f $(RC_DIR)/endpoints.txt $(RC_DIR)/path_nets.txt $(RC_DIR)/rc_check.rpt
 	@$(RC_ENV) RC_VIEW=extracted $(RC_OPENROAD) -log $(RC_DIR)/check_extracted.log \
 	  scripts/check_rc_slack.tcl > /dev/null || { tail -n 5 $(RC_DIR)/check_extracted.log; exit 1; }
 	@$(RC_ENV) RC_VIEW=estimated $(RC_OPENROAD) -log $(RC_DIR)/check_estimated.log \

@@ -8,6 +8,32 @@ set endpoint_count 200
 set tolerance 30.0
 set ::clock_tree_built 1
 
+# Launch clock arrival at the startpoint and data arrival at the endpoint, in ps
+proc path_times { path_end } {
+  set points [get_property $path_end points]
+  lmap point [list [lindex $points 0] [lindex $points end]] {
+    get_property $point arrival
+  }
+}
+
+# Nets driven along the data path
+proc path_nets { path_end } {
+  set nets {}
+  foreach point [lrange [get_property $path_end points] 0 end-1] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] == "output" && [$pin net] != "NULL" } {
+      lappend nets [get_full_name [$pin net]]
+    }
+  }
+  return $nets
+}
+
+proc wire_cap { name } {
+  set net [sta::find_net $name]
+  set scene [sta::cmd_scene]
+  expr { 1e15 * ([$net capacitance $scene max] - [$net pin_capacitance $scene max]) }
+}
+
 # Extracted slack
 # The two databases cannot share a session, so a first run (RC_VIEW=extracted) lists the
 # endpoints. Every path group gives its worst, and the worst 200 of them all are kept.
@@ -18,7 +44,6 @@ if { $::env(RC_VIEW) == "extracted" } {
   }
   read_db $::env(ROUTED_DB)
   rename_nets_apart
-  read_constraints $::env(SDC_FILE)
   # A SPEF that does not fit the database loses nets with a warning only
   utl::teeStringBegin
   read_spef $spef
@@ -27,18 +52,26 @@ if { $::env(RC_VIEW) == "extracted" } {
     utl::error FLW 98 \
       "the SPEF does not fit the database: [lindex [split [string trim $spef_log] \n] 0]"
   }
+  # Port budgets count from the mean clock arrival, which the wires move
+  read_constraints $::env(SDC_FILE)
   set seen [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count $endpoint_count \
     -endpoint_path_count 1 -sort_by_slack] {
     set name [get_full_name [get_property $path_end endpoint]]
     if { ![dict exists $seen $name] } {
-      dict set seen $name [get_property $path_end slack]
+      dict set seen $name $path_end
     }
   }
   set stream [open $out/endpoints.txt.partial w]
-  foreach {name slack} [lrange [dict get $seen] 0 [expr { 2 * $endpoint_count - 1 }]] {
-    puts $stream [list $name $slack]
+  set nets_stream [open $out/path_nets.txt w]
+  foreach name [lrange [dict keys $seen] 0 [expr { $endpoint_count - 1 }]] {
+    set path_end [dict get $seen $name]
+    puts $stream [concat [list $name [get_property $path_end slack]] [path_times $path_end]]
+    foreach net [path_nets $path_end] {
+      puts $nets_stream [list $name $net [wire_cap $net]]
+    }
   }
+  close $nets_stream
   close $stream
   file rename -force $out/endpoints.txt.partial $out/endpoints.txt
   exit
@@ -46,23 +79,55 @@ if { $::env(RC_VIEW) == "extracted" } {
 
 # Estimated slack after the clock tree
 read_db $::env(CTS_DB)
+rename_nets_apart
 read_constraints $::env(SDC_FILE)
 set_estimate_rc
 set_top_layer_rc
 source $::env(RC_FILE)
 estimate_parasitics -placement
+# Port budgets count from the mean clock arrival, which the wires move
+read_constraints $::env(SDC_FILE)
 
+# The difference in slack is split into launch clock, data path and required time, each as
+# estimated less extracted.
 set stream [open $out/endpoints.txt]
 set rows {}
+set parts {}
 while { [gets $stream line] >= 0 } {
-  lassign $line name extracted
-  set pin [sta::find_pin $name]
-  if { $pin == "NULL" } {
+  lassign $line name extracted launch arrival
+  set object [get_ports -quiet $name]
+  if { $object == "" } {
+    set object [get_pins -quiet $name]
+  }
+  if { $object == "" } {
     lappend rows [list $name $extracted "" ""]
     continue
   }
-  set estimated [get_property $pin slack_max]
+  set path_end [find_timing_paths -to $object -path_delay max]
+  set estimated [get_property $path_end slack]
   lappend rows [list $name $extracted $estimated [expr { $estimated - $extracted }]]
+  lassign [path_times $path_end] estimated_launch estimated_arrival
+  lappend parts [list [expr { $estimated_launch - $launch }] \
+    [expr { ($estimated_arrival - $estimated_launch) - ($arrival - $launch) }] \
+    [expr { ($estimated + $estimated_arrival) - ($extracted + $arrival) }]]
+}
+close $stream
+
+# Wire capacitance of the nets on the extracted paths, where they stand after the clock tree
+set extracted_sum 0.0
+set estimated_sum 0.0
+set path_net_count 0
+set seen_nets [dict create]
+set stream [open $out/path_nets.txt]
+while { [gets $stream line] >= 0 } {
+  lassign $line endpoint name extracted
+  if { [dict exists $seen_nets $name] || [sta::find_net $name] == "NULL" } {
+    continue
+  }
+  dict set seen_nets $name 1
+  set extracted_sum [expr { $extracted_sum + $extracted }]
+  set estimated_sum [expr { $estimated_sum + [wire_cap $name] }]
+  incr path_net_count
 }
 close $stream
 
@@ -97,7 +162,7 @@ set by_difference [lsort -real -decreasing -command {apply {{a b} {
 say "Setup slack at SS, func view: [file tail $::env(CTS_DB)] with [file tail $::env(RC_FILE)]\
   against [file tail $::env(ROUTED_DB)] with OpenRCX"
 say ""
-set widths {46 14}
+set widths {50 14}
 say [rule $widths]
 say [line $widths {Measure Value}]
 say [rule $widths]
@@ -114,6 +179,18 @@ if { [llength $compared] > 0 } {
     [expr { 100.0 * $within / [llength $rows] }]]]]
 }
 say [line $widths [list "not found after the clock tree" $missing]]
+if { [llength $parts] > 0 } {
+  foreach index {0 1 2} label {"launch clock arrival" "data path delay" "required time"} {
+    set values [lmap part $parts { lindex $part $index }]
+    say [line $widths [list "$label, est. less extr., mean (ps)" [format %+.1f \
+      [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]]]
+  }
+}
+if { $path_net_count > 0 && $estimated_sum > 0 } {
+  say [line $widths [list "nets on these paths, found after the tree" $path_net_count]]
+  say [line $widths [list "  their wire cap., extracted / estimated" \
+    [format %.3f [expr { $extracted_sum / $estimated_sum }]]]]
+}
 say [rule $widths]
 say ""
 
