@@ -15,10 +15,11 @@ OpenROAD stages.
 `signoff run signoff/stixel.toml` gives **SIGNOFF PASS** on run 008 (flow of
 commit d4fdd56): run 007's routed database taken through the rebuilt ECO
 stage, which routes only the nets that it changed with every other wire
-held, and the finishing stage. All 29 checks pass in both modes. The work is
-not complete: the per-layer RC fit, one of the two flow deliverables, misses
-its targets and stands in `signoff/pending` (`rc_fit`). The table gives run
-008's figures where no other run is named.
+held, and the finishing stage. All 29 checks pass in both modes. The block
+is not signed off: the per-layer RC fit, one of the two flow deliverables,
+misses both of its targets after three different attempts (run 009) and
+stands in `signoff/pending` (`rc_fit`) with its best figures and cause. The
+table gives run 008's figures where no other run is named.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
@@ -52,7 +53,7 @@ sign-off, recorded in `runs/`, unless the row names another run.
 | Static IR drop, func | 2.5% per rail | 0.96% VDD, 0.90% VSS at 72.9 mW (sign-off, SRAMs at their assumed power) | met |
 | Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS (`make shift-ir`, own script, estimate with the SRAMs' assumed power) | met |
 | Coverage | 90% lines and branches | passes (run 007's figures: 100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20) | met |
-| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 59.0% of nets (74.5% on net capacitance), 103 of 200 endpoints (run 007's routed database) | missed |
+| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 77.1% of nets on net capacitance (62.7% on wire alone; 77.4% is the most any per-layer values reach on this route), 150 of 200 endpoints (run 009, fit at commit cd30229 on run 007's routed database) | missed |
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +16.5, -2.4, +12.0, -12.5 ps, all covered (`make margins`; last figure is the flow's own two-corner report) | met |
 | Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations, 0 shorts and opens; DRC passes on 144 of 720 windows; LVS passes (metal traced to pins) | met |
 
@@ -98,14 +99,15 @@ sign-off, recorded in `runs/`, unless the row names another run.
 - Three mutants survive (`signoff run --only mutants` on commit 2c93bb1:
   29 of 30 and 18 of 20 caught). The testbench notes say why no port or
   register shows them, from reading and traces, not from a proof.
-- The per-layer RC fit misses both targets, and the stages do not use the
-  fitted values. With the nets renamed apart before extraction (no SPEF
-  warning now, and the scripts stop on any), run 007 gives 59.0% of nets
-  over 20 um within 15% on wire capacitance (74.5% on net capacitance, pins
-  included, at global route) and 103 of 200 endpoints within 30 ps, the
-  same as before the renaming. The spread is per net (-21.9% to +49.1% from
-  the 5th to the 95th percentile, median -1.8%), which per-layer values
-  cannot follow.
+- The per-layer RC fit misses both targets after three attempts (run 009),
+  and the stages do not use the fitted values. The layer values are searched
+  for the most nets within 15% and reach 77.1% on net capacitance at global
+  route. The same search on the routed lengths themselves reaches 77.4%, so
+  no per-layer values meet 90% on this route: capacitance per micrometre
+  follows each wire's neighbours (0.090 to 0.207 fF/um on M3 between the 5th
+  and 95th percentile). Post-clock-tree slack comes within 30 ps on 150 of
+  200 endpoints, and the misses lie on single nets whose routed tree differs
+  from the Steiner estimate, such as the core reset's 74-sink fan-out.
 
 ## Layout of the repository
 
