@@ -90,7 +90,7 @@ $(RESULTS)/4_scan.odb: $(FLOW_BUILD)/stamps/scan
 	$(call run_stage,scan)
 
 $(FLOW_BUILD)/stamps/place: $(RESULTS)/4_scan.odb FORCE
-	$(call stamp,flow/place.tcl flow/stitch.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/layer_rc.tcl $(COMMON_TCL) $<)
 
 $(RESULTS)/5_1_global.odb: $(FLOW_BUILD)/stamps/place
 	$(call run_stage,place,PLACE_STOP=global)
@@ -99,13 +99,13 @@ $(RESULTS)/5_place.odb: $(FLOW_BUILD)/stamps/place
 	$(call run_stage,place)
 
 $(FLOW_BUILD)/stamps/cts: $(RESULTS)/5_place.odb FORCE
-	$(call stamp,flow/cts.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/cts.tcl flow/layer_rc.tcl $(COMMON_TCL) $<)
 
 $(RESULTS)/5_2_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call run_stage,cts)
 
 $(FLOW_BUILD)/stamps/route: $(RESULTS)/5_2_cts.odb FORCE
-	$(call stamp,flow/route.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/route.tcl flow/layer_rc.tcl $(COMMON_TCL) $<)
 
 $(RESULTS)/5_3_grt.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route,ROUTE_STOP=global)

@@ -71,6 +71,15 @@ proc set_top_layer_rc { } {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
 }
 
+# Estimates of the stages before routing
+# The values fitted to OpenRCX on this block (make rc-fit) stand in for the kit's on the
+# signal layers and in placement estimates, clock wires included.
+proc set_fitted_rc { } {
+  set_estimate_rc
+  set_top_layer_rc
+  source $::env(FLOW_DIR)/layer_rc.tcl
+}
+
 proc read_constraints { sdc_file } {
   utl::teeStringBegin
   read_sdc $sdc_file

@@ -6,18 +6,13 @@ read_corners
 read_db $::env(RESULTS)/5_place.odb
 read_mode func
 check_endpoints
-set_estimate_rc
-set_top_layer_rc
+set_fitted_rc
 set_dont_use $::tech_dont_use
 set_routing_layers -signal $::tech_min_routing_layer-$::tech_max_routing_layer \
   -clock $::tech_min_clock_routing_layer-$::tech_max_routing_layer
 set reports $::env(FLOW_BUILD)/reports
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
-
-# The tree is routed on M4 and above, so its wires are estimated at M5's 19 ohm/um rather
-# than the platform's 51.
-set_wire_rc -clock -layer M5
 
 proc buffer_named { pattern } {
   set found [lsearch -inline $::tech_clock_buffers $pattern]

@@ -5,7 +5,7 @@ read_tech
 
 read_db $::env(RESULTS)/4_scan.odb
 read_constraints $::env(SDC_FILE)
-set_estimate_rc
+set_fitted_rc
 set_dont_use $::tech_dont_use
 set_routing_layers -signal $::tech_min_routing_layer-$::tech_max_routing_layer \
   -clock $::tech_min_clock_routing_layer-$::tech_max_routing_layer

@@ -7,8 +7,7 @@ read_db $::env(RESULTS)/5_2_cts.odb
 set ::clock_tree_built 1
 read_mode func
 check_endpoints
-set_estimate_rc
-set_top_layer_rc
+set_fitted_rc
 set_dont_use $::tech_dont_use
 set_routing_layers -signal $::tech_min_routing_layer-$::tech_max_routing_layer \
   -clock $::tech_min_clock_routing_layer-$::tech_max_routing_layer
@@ -25,9 +24,13 @@ proc reroute_moved { } {
 }
 
 # Global route
-# The adjustment is placement's, whose congestion check saw no overflow with it. Without
-# -allow_congestion the router stops the stage on any overflow.
-set_global_routing_layer_adjustment $::tech_min_routing_layer-$::tech_max_routing_layer 0.25
+# Run 007's detailed route took 4 h 49 min, and 10,000 of the 17,040 markers of its first pass
+# were on M2, most of them end-of-line keep-outs at cell pins, while global route used only 19%
+# of M2. M2 and M3 therefore keep more of their tracks for pin access than the layers above.
+# Without -allow_congestion the router stops the stage on any overflow.
+foreach {layer adjustment} {M2 0.5 M3 0.35 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_overflow.rpt -verbose
