@@ -169,3 +169,23 @@ only where the run measured them.
      - 0 (sign-off routing, DRC, LVS)
      - 7,337
      - 51,772
+   * - :doc:`010_fitted_rc_stages`
+     - a6a7c65 (RTL of 0d9a90c)
+     - clock tree
+     - +47.3 (fitted RC)
+     - 0
+     - -56.4 (FF, func, flow report)
+     - not run
+     - not run
+     - 7,109
+     - 50,662
+   * - :doc:`010_fitted_rc_stages`
+     - a6a7c65 (RTL of 0d9a90c)
+     - global route
+     - +24.2 (fitted RC)
+     - 0
+     - -63.5 (FF, func, flow report)
+     - 0
+     - not run
+     - 7,184
+     - 51,394
