@@ -65,6 +65,37 @@ left 16,034 markers against 17,040. The markers on M2 fell from 10,149 to
     Short                0    848     13    174      8    202     39    257     28    414      1      4
     eolKeepOut           0   4149      0    319      0    372      0     81      0    519      0      0
 
-The route had not finished when this record was written, so the later
-passes, the ECO, the GDS, sign-off and the RC check on this route are not
-part of it.
+The route ended with 0 markers after 3 h 16 min 37 s of detailed routing
+(24 h of CPU), against 4 h 49 min in run 007, and the whole route stage,
+global route and repairs included, took 13,263 s. Wire length is 615,507 um
+with 528,357 vias.
+
+=====  ==============  ==============
+Pass   Run 007         This run
+=====  ==============  ==============
+0      77 min, 17,040  51 min, 16,034
+1      101 min, 2,222  70 min, 1,752
+2      39 min, 1,480   30 min, 947
+=====  ==============  ==============
+
+RC check on this route
+----------------------
+
+``make BUILD=build/trial rc-fit rc-check RC_FILE=flow/layer_rc.tcl`` judged
+the values that the stages used (fitted in run 009 on run 007's route) on
+this run's route, before any post-route repair::
+
+    RC FIT FAIL: 72.9% of nets within 15% on net capacitance (wire alone 56.7%), 90% required
+    C bound: searched as C direct on routed lengths, 5260 of 6977 (75.4%), the most that per-layer values reach on this route
+    extracted slack, worst to last (ps)                 33.2 to 152.5
+    estimated less extracted, mean (ps)                 +3.4
+    within 30 ps                                        140 (70.0%)
+    RC SLACK FAIL: 60 of 200 endpoints off by more than 30 ps or not found
+
+With the flow estimating on these values, the mean slack difference fell to
++3.4 ps (+10.9 ps in run 009), but single endpoints still miss by up to
+116 ps, most of them on the disparity reader's port and control registers.
+Both targets stay missed. Extracted setup slack before any ECO is +33.2 ps
+(+27.5 ps on run 007's route).
+
+The ECO, the GDS and sign-off were not run on this route.

@@ -189,3 +189,13 @@ only where the run measured them.
      - not run
      - 7,184
      - 51,394
+   * - :doc:`010_fitted_rc_stages`
+     - a6a7c65 (RTL of 0d9a90c)
+     - detailed route
+     - +33.2 (OpenRCX, before ECO)
+     - 0
+     - not run
+     - not run
+     - 0 (router)
+     - 7,184
+     - 51,394

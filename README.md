@@ -62,11 +62,13 @@ sign-off, recorded in `runs/`, unless the row names another run.
 - The flow at the head of the repository differs from run 008's (d4fdd56):
   placement, the clock tree and global route now estimate with the fitted
   values of `flow/layer_rc.tcl`, and global route keeps more of M2 and M3
-  for pin access. Run 010 took it from synthesis through global route
-  (setup +24.2 ps at SS, no overflow) and into detailed routing, whose
-  first pass took 51 minutes with 16,034 markers against 77 minutes and
-  17,040 in run 007. No run of this flow has reached the ECO, the GDS or
-  sign-off, so the figures above still come from run 008.
+  for pin access. Run 010 took it from synthesis through detailed routing:
+  setup +24.2 ps at SS and no overflow at global route, 0 router markers
+  after 3 h 17 min of detailed routing (4 h 49 min in run 007), and +33.2 ps
+  extracted before any ECO. On that route the values reach 72.9% of nets
+  and 140 of 200 endpoints (mean difference +3.4 ps). No run of this flow
+  has reached the ECO, the GDS or sign-off, so the figures above still come
+  from run 008.
 - Detailed routing is the flow's long pole. On run 007's global-route
   database the router took 4 h 49 min with 8 threads here (17,040 markers
   after pass 0, 24 after pass 3, 0 after pass 6), so `make signoff` from an
