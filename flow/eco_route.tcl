@@ -89,6 +89,8 @@ global_route -congestion_report_file ${report_base}_overflow.rpt
 set drc_report ${report_base}_drc.rpt
 file delete $drc_report
 # A route that has not converged by pass 30 will not: its markers lie against held wires.
+# The router runs alone, on 14 pinned threads (as in the route stage).
+set_thread_count 14
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 30
 
 set markers 0

@@ -104,6 +104,10 @@ if { [check_antennas -report_file $antenna_log] > 0 } {
 }
 
 # Detailed route
+# The router runs alone on the machine, so it takes 14 of its 15 cores; the stages before it
+# keep the session's 8 threads, so that placement and global route repeat. The count is pinned
+# here, so that the route repeats too.
+set_thread_count 14
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $antenna_log
 
