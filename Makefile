@@ -227,7 +227,7 @@ RC_ENV := $(STAGE_ENV) SIGNOFF_MODE=func RC_DIR=$(abspath $(RC_DIR)) RC_FILE=$(a
   ROUTED_DB=$(abspath $(ROUTED_DB)) CTS_DB=$(abspath $(CTS_DB))
 RC_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: rc-fit rc-check margins
+.PHONY: rc-fit rc-check rc-paths margins
 rc-fit:
 	@mkdir -p $(RC_DIR)
 	@rm -f $(RC_DIR)/rc_fit.rpt $(RC_DIR)/layer_rc.tcl
@@ -244,6 +244,15 @@ rc-check:
 	  scripts/check_rc_slack.tcl > /dev/null; \
 	  status=$$?; if [ -f $(RC_DIR)/rc_check.rpt ]; then cat $(RC_DIR)/rc_check.rpt; \
 	  else tail -n 5 $(RC_DIR)/check_estimated.log; fi; exit $$status
+
+# rc-paths compares the stages of the endpoints that rc-check found furthest apart
+rc-paths:
+	@rm -f $(RC_DIR)/path_points.txt $(RC_DIR)/rc_paths.rpt
+	@$(RC_ENV) RC_VIEW=extracted $(RC_OPENROAD) -log $(RC_DIR)/paths_extracted.log \
+	  scripts/compare_rc_paths.tcl > /dev/null || { tail -n 5 $(RC_DIR)/paths_extracted.log; exit 1; }
+	@$(RC_ENV) RC_VIEW=estimated $(RC_OPENROAD) -log $(RC_DIR)/paths_estimated.log \
+	  scripts/compare_rc_paths.tcl > /dev/null || { tail -n 5 $(RC_DIR)/paths_estimated.log; exit 1; }
+	@cat $(RC_DIR)/rc_paths.rpt
 
 margins:
 	python3 scripts/stage_margins.py $(FLOW_BUILD)/reports

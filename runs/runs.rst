@@ -199,3 +199,13 @@ only where the run measured them.
      - 0 (router)
      - 7,184
      - 51,394
+   * - :doc:`011_head_flow_signoff`
+     - eb1d7ce (RTL of 0d9a90c)
+     - ECO (two rounds), GDS, sign-off
+     - +33.5 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 0
+     - 0 (sign-off routing, DRC, LVS)
+     - 7,189
+     - 51,440
