@@ -257,6 +257,20 @@ rc-paths:
 margins:
 	python3 scripts/stage_margins.py $(FLOW_BUILD)/reports
 
+# Hold cells of the final database, each timed at SS and FF with and without its own delay
+.PHONY: hold-cells
+hold-cells: DB ?= $(RESULTS)/6_final.odb
+hold-cells: SPEF ?= $(RESULTS)/6_final.spef
+hold-cells:
+	@mkdir -p $(BUILD)/hold
+	@rm -f $(BUILD)/hold/hold_SS.csv $(BUILD)/hold/hold_FF.csv
+	@for corner in SS FF; do \
+	  $(STAGE_ENV) HOLD_CORNER=$$corner HOLD_DB=$(abspath $(DB)) HOLD_SPEF=$(abspath $(SPEF)) \
+	    HOLD_OUT=$(abspath $(BUILD))/hold/hold_$$corner.csv openroad -no_init -exit -threads 1 \
+	    -log $(BUILD)/hold/hold_$$corner.log scripts/hold_cell_use.tcl > /dev/null & \
+	done; wait
+	python3 scripts/hold_cell_summary.py $(BUILD)/hold
+
 # Shift-mode IR drop
 # Sign-off judges IR drop on the functional workload only. The shift mode's drop comes from
 # the activity of a scan shift simulation on the final netlist.

@@ -147,13 +147,36 @@ Timing the same endpoints on a global route of the clock-tree database in
 the check session (a scratch trial, not committed) gave 150 of 200, with the
 clock arrivals 40 ps apart, so that estimate is no better.
 
+Hold cells
+----------
+
+Every hold cell of the final database is an HB4xp67. ``make hold-cells``
+(``scripts/hold_cell_use.tcl``, one corner a session on the final SPEF,
+both modes) times the worst hold path through each cell and the cell's own
+delay on it::
+
+    Hold cells of the final database: 4025
+      SS: median hold slack through a cell 133.3 ps, median cell delay 83.7 ps
+      FF: median hold slack through a cell 46.4 ps, median cell delay 43.9 ps
+      slack without the cell at least 0 ps at both corners: 2188 (54.4%)
+      slack without the cell at least 10 ps at both corners: 1151 (28.6%)
+      slack without the cell at least 20 ps at both corners: 540 (13.4%)
+
+FF binds for 3,903 of the cells. Each cell is taken out alone, so two cells
+in series on one path (as ahead of ``scan_lockup_2``) can each look
+unneeded while the pair is not. The repair asks for 10 ps of margin, and a
+cell of 44 ps at FF overshoots most of what it fixes; a smaller delay cell
+or a one-corner hold view could save part of these cells and the setup
+they cost. Neither was tried in this run.
+
 Not run or left alone
 ---------------------
 
-- The CI rehearsal was not repeated for this commit, which changes only the
-  router's thread count and adds a diagnostic script and target.
+- A CI rehearsal (``.ci/run`` on a fresh clone of commit 61150bc, with an
+  empty HOME) passed in 731 s.
 - The figures in the hold and R4 paragraphs come from one-corner STA
   sessions on sign-off's own views, run from scratch scripts (not
   committed).
 - Hold repair's choice of HB4xp67 and the flow's two-corner hold view were
-  not changed.
+  not changed. The hold-cell figures come from ``make hold-cells`` on this
+  run's final database.

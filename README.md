@@ -73,10 +73,13 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   route (`make rc-fit`) are not committed, because a new set changes the
   placement and the route, and no run has taken them to sign-off.
 - Hold repair takes HB4xp67, the largest delay cell, for every hold cell
-  (4,025 of the 51,440 cells of run 011). On the disparity input path, one
-  such cell after global route adds 112 ps at SS where sign-off's FF view
-  finds 54 ps of hold slack with it in place. Setup still has +33.5 ps at
-  sign-off, and the choice was not changed.
+  (4,025 of the 51,440 cells of run 011). At FF such a cell gives 43.9 ps
+  (median), and the median hold slack through one is 46.4 ps. `make
+  hold-cells` finds that 1,151 of them (28.6%), each taken out alone, would
+  leave the repair's own 10 ps margin at both SS and FF. On the disparity
+  input path, one cell after global route adds 112 ps at SS where
+  sign-off's FF view finds 54 ps of hold slack with it in place. Setup still
+  has +33.5 ps at sign-off, and the choice was not changed.
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
@@ -122,7 +125,7 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
 | `flow/` | The ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | Checks that sign-off does not make: floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins |
+| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins) and two diagnostics (RC paths, hold cells) |
 | `signoff/` | The sign-off configuration, the specification's limits and pending items |
 | `doc/` | Specification, interface and design review |
 | `runs/` | The run table, run records and the layout picture |
@@ -141,7 +144,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's own tests, `signoff run signoff/stixel.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 the floorplan, scan and SLVT checks, and `signoff run --early` on the placed
-database. It takes about 25 minutes (1,525 s in CI on commit ee37241).
+database. It took 731 s in a rehearsal of `.ci/run` on commit 61150bc
+(1,525 s in CI on commit ee37241).
 
 `make signoff` builds the level from the checkout to GDS, runs `signoff run
 signoff/stixel.toml` in both modes and then the project's own scripts (scan
@@ -153,7 +157,8 @@ the route stage (detailed routing on 14 threads), 17 minutes for the two ECO
 rounds, 3 minutes for the finishing stage, and 16 minutes for sign-off.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
-`route`, `eco`, `finish` and `gds` (each stage runs again only when the content of
-its inputs changes), `make check-scan DB=...`, `check-xprop`, `rc-fit`,
-`rc-check`, `rc-paths` and `margins`, and `make runs/layout.png` for the picture above,
-made from the placement stage's image with ImageMagick.
+`route`, `eco`, `finish` and `gds` (each stage runs again only when the
+content of its inputs changes), `make check-scan DB=...`, `check-xprop`,
+`rc-fit`, `rc-check`, `rc-paths`, `hold-cells` and `margins`, and `make
+runs/layout.png` for the picture above, made from the placement stage's
+image with ImageMagick.
