@@ -165,9 +165,18 @@ delay on it::
 FF binds for 3,903 of the cells. Each cell is taken out alone, so two cells
 in series on one path (as ahead of ``scan_lockup_2``) can each look
 unneeded while the pair is not. The repair asks for 10 ps of margin, and a
-cell of 44 ps at FF overshoots most of what it fixes; a smaller delay cell
-or a one-corner hold view could save part of these cells and the setup
-they cost. Neither was tried in this run.
+cell of 44 ps at FF overshoots most of what it fixes.
+
+A trial took this run's placed database through the clock tree and global
+route with only HB1xp67 freed for hold repair (the ``hold_cells`` line of
+``cts.tcl`` and ``route.tcl`` changed from ``*_R`` to ``HB1xp67*_R``, in a
+copy of the flow under ``build/``). The tree stage added 6,473 hold cells
+instead of 3,304, for 53,831 cells and 7,153 um2 (50,662 and 7,109 um2
+here), with setup unchanged at +47.3 ps. Global route itself had no
+overflow, but the incremental reroute after electrical repair overflowed by
+one track in the channel west of the SRAM ``group[0].plane[2]`` (x = 163
+um), and the stage stopped. The smaller cell is no cure on its own; a
+one-corner hold view was not tried.
 
 Not run or left alone
 ---------------------

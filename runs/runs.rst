@@ -209,3 +209,13 @@ only where the run measured them.
      - 0 (sign-off routing, DRC, LVS)
      - 7,189
      - 51,440
+   * - :doc:`011_head_flow_signoff` (trial, HB1xp67 hold cells)
+     - 61150bc with a changed copy (RTL of 0d9a90c)
+     - clock tree; global route stopped on overflow after repair
+     - +47.3 (fitted RC)
+     - 0
+     - -56.4 (FF, func, flow report)
+     - 1 track (incremental reroute)
+     - not run
+     - 7,153
+     - 53,831
