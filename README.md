@@ -14,7 +14,8 @@ OpenROAD stages.
 
 `signoff run signoff/stixel.toml` gives **SIGNOFF PASS** on run 011, which
 `make signoff` built from an empty build folder with the flow of commit
-eb1d7ce: all 29 checks pass in both modes. The block is not signed off as
+eb1d7ce, which is the flow at the head of the repository: all 29 checks
+pass in both modes. The block is not signed off as
 a whole, because the per-layer RC fit, one of the two flow deliverables,
 misses both of its targets. It stands in `signoff/pending` (`rc_fit`) with
 its best figures and their causes.
@@ -79,7 +80,9 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   leave the repair's own 10 ps margin at both SS and FF. On the disparity
   input path, one cell after global route adds 112 ps at SS where
   sign-off's FF view finds 54 ps of hold slack with it in place. Setup still
-  has +33.5 ps at sign-off, and the choice was not changed.
+  has +33.5 ps at sign-off, and the choice was not changed. A trial with
+  HB1xp67 alone doubled the hold cells at the tree and overflowed global
+  route's incremental reroute (run 011 record).
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
