@@ -175,8 +175,29 @@ instead of 3,304, for 53,831 cells and 7,153 um2 (50,662 and 7,109 um2
 here), with setup unchanged at +47.3 ps. Global route itself had no
 overflow, but the incremental reroute after electrical repair overflowed by
 one track in the channel west of the SRAM ``group[0].plane[2]`` (x = 163
-um), and the stage stopped. The smaller cell is no cure on its own; a
-one-corner hold view was not tried.
+um), and the stage stopped. The smaller cell is no cure on its own.
+
+A second trial asked how much the flow's two-corner session adds to the
+hold that the tree stage repairs. The tree stage was run in a copy that
+writes its database after setup repair and stops before hold repair, and
+that database was timed at FF with placement estimates twice: with both
+corners loaded, as the stage does, and with FF alone, as sign-off does.
+
+=====================================  ===============  ===============
+Hold endpoints at FF under 10 ps       Both corners     FF alone
+=====================================  ===============  ===============
+func mode                              3,475            3,453
+shift mode                             3,465            3,445
+under 0 ps, func mode                  2,566            2,547
+=====================================  ===============  ===============
+
+The endpoints of the FF-alone view all appear in the two-corner view with
+the same slack (median difference 0.0 ps). The two-corner view adds 22
+endpoints in the register clock's domain: the five AXI4-Lite handshake
+outputs at about -57 ps, ``u_regs.frame_count`` and ``frame_done``, and
+one reader port register. So the two-corner view accounts for few of the
+hold cells, and the count comes from real hold needs at FF with a cell
+that gives more delay than most of them need.
 
 Not run or left alone
 ---------------------
@@ -188,4 +209,6 @@ Not run or left alone
   committed).
 - Hold repair's choice of HB4xp67 and the flow's two-corner hold view were
   not changed. The hold-cell figures come from ``make hold-cells`` on this
-  run's final database.
+  run's final database. The two trials ran from copies of the flow under
+  ``build/`` (the changes are given above), and the second trial's timing
+  script is not committed.

@@ -82,7 +82,9 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   sign-off's FF view finds 54 ps of hold slack with it in place. Setup still
   has +33.5 ps at sign-off, and the choice was not changed. A trial with
   HB1xp67 alone doubled the hold cells at the tree and overflowed global
-  route's incremental reroute (run 011 record).
+  route's incremental reroute, and a second trial found that the
+  two-corner view below adds only 22 of the 3,475 hold endpoints under
+  10 ps at FF before the tree's hold repair (run 011 record).
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
