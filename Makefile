@@ -281,6 +281,29 @@ shift-ir:
 	SHIFT_IR_DIR=$(BUILD)/shift_ir FLOW_HOME=$(FLOW_HOME) TECH_TCL=$(TECH_TCL) \
 	  scripts/shift_ir.sh $(DB) $(SPEF)
 
+# Hand-off views
+# GDS, abstract, netlist, SPEF, and for each mode and corner a Liberty timing view and the
+# resolved constraints, each written by an OpenROAD session of one corner and mode.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/work
+	@status=0; \
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    openroad -no_init -exit -threads 2 -log $(VIEWS)/work/views_$${mode}_$$corner.log \
+	    flow/views.tcl > $(VIEWS)/work/views_$${mode}_$$corner.out 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 3 $(VIEWS)/work/*.out; exit 1; fi
+	cp $(RESULTS)/6_final.gds $(VIEWS)/stixel.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/stixel.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/stixel.spef
+	python3 scripts/check_views.py $(VIEWS) $(RESULTS)/6_final.def
+
 # Sign-off
 # The whole level from this checkout to GDS, then every sign-off check in both modes and the
 # project's own scripts on the final database. Every step runs, and the target fails if any
@@ -290,7 +313,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/stixel
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	for step in signoff-full check-scan check-xprop check-final shift-ir rc-fit rc-check margins; do \
+	for step in signoff-full views check-scan check-xprop check-final shift-ir rc-fit rc-check margins; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \

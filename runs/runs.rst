@@ -219,3 +219,13 @@ only where the run measured them.
      - not run
      - 7,153
      - 53,831
+   * - :doc:`012_handoff_views`
+     - eb1d7ce (database); views by ``make views``
+     - hand-off views (abstract, Liberty and SDC at SS, TT and FF)
+     - as run 011
+     - as run 011
+     - as run 011
+     - as run 011
+     - as run 011
+     - 7,189
+     - 51,440

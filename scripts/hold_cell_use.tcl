@@ -2,23 +2,13 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/net_names.tcl
+source $::env(FLOW_DIR)/corner.tcl
 
 set corner $::env(HOLD_CORNER)
 if { $corner ni {SS FF} } {
   utl::error FLW 120 "HOLD_CORNER is $corner, not SS or FF"
 }
-source $::env(TECH_TCL)
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-suppress_message STA 1111
-suppress_message STA 1140
-read_lef $::tech_lef
-foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] {
-  read_lef $lef
-}
-define_corners $corner
-foreach lib $::tech_libs($corner) {
-  read_liberty -corner $corner [timer_view $lib]
-}
+read_corner $corner
 
 read_db $::env(HOLD_DB)
 rename_nets_apart

@@ -85,6 +85,13 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   route's incremental reroute, and a second trial found that the
   two-corner view below adds only 22 of the 3,475 hold endpoints under
   10 ps at FF before the tree's hold repair (run 011 record).
+- The abstract leaves M1 to M5 open over the monitor's keep-out, but the
+  block's M6 and M7 wires cross the keep-out and every layer is obstructed
+  around it, so the monitor has no way out through the block. The
+  specification reserves no tracks for its connections.
+- The hand-off views (run 012) were checked for ports, corner order and the
+  keep-out, but not read back into a chip-level timing run or compared with
+  flat timing of the block in a parent.
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
@@ -130,9 +137,9 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
 | `flow/` | The ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins) and two diagnostics (RC paths, hold cells) |
+| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, hand-off views) and two diagnostics (RC paths, hold cells) |
 | `signoff/` | The sign-off configuration, the specification's limits and pending items |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | The run table, run records and the layout picture |
 
 ## Building and testing
@@ -153,13 +160,24 @@ database. It took 731 s in a rehearsal of `.ci/run` on commit 61150bc
 (1,525 s in CI on commit ee37241).
 
 `make signoff` builds the level from the checkout to GDS, runs `signoff run
-signoff/stixel.toml` in both modes and then the project's own scripts (scan
-flush, four-state simulation, floorplan and SLVT checks on the final
-database, shift-mode IR drop, RC fit and check, stage margins). Each step
+signoff/stixel.toml` in both modes, writes the hand-off views and then runs
+the project's own scripts (scan flush, four-state simulation, floorplan and
+SLVT checks on the final database, shift-mode IR drop, RC fit and check,
+stage margins). Each step
 runs, and the target fails if any failed. In run 011 it took 2 h 2 min
 from an empty build folder: 14 minutes of stages to the clock tree, 64 minutes for
 the route stage (detailed routing on 14 threads), 17 minutes for the two ECO
 rounds, 3 minutes for the finishing stage, and 16 minutes for sign-off.
+
+`make views` writes the hand-off views of the final database to
+`build/views/`: GDS, abstract (LEF), netlist, SPEF, and a Liberty timing
+view with the resolved SDC for each mode at SS, TT and FF, each written by
+a session that loads one corner only. `scripts/check_views.py` then checks
+that every port is in the abstract and the views, that every delay grows
+from FF to TT to SS, and that the abstract leaves the keep-out open on the
+layers that the block blocks over it. The integration notes in
+`doc/integration.rst` describe the views and what the chip must give the
+block.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the
