@@ -292,17 +292,33 @@ views: $(RESULTS)/6_final.gds
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/work
 	@status=0; \
-	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
-	  $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
-	    openroad -no_init -exit -threads 2 -log $(VIEWS)/work/views_$${mode}_$$corner.log \
-	    flow/views.tcl > $(VIEWS)/work/views_$${mode}_$$corner.out 2>&1 & \
-	done; done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for part in model constraints; do \
+	  for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	    name=$${part}_$${mode}_$$corner; \
+	    $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_PART=$$part VIEW_CORNER=$$corner \
+	      VIEW_MODE=$$mode openroad -no_init -exit -threads 2 -log $(VIEWS)/work/$$name.log \
+	      flow/views.tcl > $(VIEWS)/work/$$name.out 2>&1 & \
+	  done; done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	done; \
 	if [ $$status != 0 ]; then tail -n 3 $(VIEWS)/work/*.out; exit 1; fi
 	cp $(RESULTS)/6_final.gds $(VIEWS)/stixel.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/stixel.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/stixel.spef
 	python3 scripts/check_views.py $(VIEWS) $(RESULTS)/6_final.def
+
+# Port slacks through the timing views against the routed block's own, at each corner
+.PHONY: view-timing
+view-timing:
+	@rm -rf $(VIEWS)/timing
+	@mkdir -p $(VIEWS)/timing
+	@for corner in $(VIEW_CORNERS); do for side in block view; do \
+	  $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CHECK_DIR=$(abspath $(VIEWS))/timing \
+	    VIEW_CORNER=$$corner VIEW_SIDE=$$side openroad -no_init -exit -threads 2 \
+	    -log $(VIEWS)/timing/$${side}_$$corner.log scripts/compare_view_timing.tcl \
+	    > $(VIEWS)/timing/$${side}_$$corner.out 2>&1 || { tail -n 3 $(VIEWS)/timing/$${side}_$$corner.out; exit 1; }; \
+	done; done
+	python3 scripts/view_timing_summary.py $(VIEWS)/timing $(VIEW_CORNERS)
 
 # Sign-off
 # The whole level from this checkout to GDS, then every sign-off check in both modes and the

@@ -34,15 +34,16 @@ Each timing view is written by an OpenROAD session that loads one corner
 only. With two corners loaded, the fast view takes the slow corner's delays:
 in a trial on run 011's database, the FF view of a two-corner session gave
 739.5 ps from ``clk`` to ``res_tvalid`` where a session of its own gives
-408.8 ps (both at 2.88 fF). The check therefore requires every delay of the
+400.6 ps (both at 1.44 fF). The check therefore requires every delay of the
 views to grow from FF to TT to SS, and every port of the netlist to appear in
 the abstract and in every view.
 
-The views hold nominal delays. They carry neither the block's 5% OCV nor its
-clock uncertainty, so the chip applies its own derates and uncertainty to
-them as to any cell. They are written without a driving cell on the inputs,
-because the timing model would otherwise count the driver of ``clk`` into
-every arc. ``VDD`` and ``VSS`` appear in the views as inputs without arcs.
+The views are written from the block's constraints without their derates,
+clock uncertainty and input driving cells, so they hold nominal delays and
+the chip applies its own derates and uncertainty to them as to any cell.
+With the driving cells in place, the model counted the driver of ``clk``
+into every arc (8.2 ps on ``clk`` to ``res_tvalid`` at FF). ``VDD`` and
+``VSS`` appear in the views as inputs without arcs.
 
 Placement and pins
 ------------------
@@ -131,6 +132,27 @@ gets one core cycle, 1,122 ps, where the block gives it a register cycle of
 multicycle of two core cycles with the matching hold. The reason for such an
 exception is the assertion in ``stx_reg_clock`` that ``reg_clk`` rises only
 at a core edge that ends a ``reg_phase`` high cycle.
+
+``make view-timing`` times every port through each ``func`` view in a parent
+netlist and compares it with the routed block under the same plain
+constraints (an ideal ``clk``, zero delay on every other port, 10 fF on every
+output, no derate). The views are never more optimistic on setup: inputs read
+up to 10 ps and outputs up to 36 ps worse than the block at SS. They are
+optimistic on hold, because a model arc has one delay table, taken from the
+late paths: by up to 15 ps on inputs and 62 ps on outputs at SS, and 8 and
+31 ps at FF. The chip should therefore time hold at the block's ports flat,
+from ``stixel.v`` and ``stixel.spef``, or keep that much hold margin on them.
+
+=======  ==================  ==================  ==================  ==================
+Corner   Input setup (ps)    Input hold (ps)     Output setup (ps)   Output hold (ps)
+=======  ==================  ==================  ==================  ==================
+SS       -10.1 to 0          0 to +15.1          -36.0 to 0          0 to +62.3
+TT       -6.7 to 0           0 to +10.4          -22.2 to 0          0 to +43.2
+FF       -4.9 to 0           0 to +7.9           -15.1 to 0          0 to +30.8
+=======  ==================  ==================  ==================  ==================
+
+Each entry is the slack through the view less the block's own, over the
+ports of that kind, so a positive figure is optimistic.
 
 Both resets are synchronous and active low. Each one also gates its domain's
 ready outputs within the cycle, so the views carry combinational arcs from

@@ -1,16 +1,21 @@
-# Timing view of stixel at one corner and mode, with the abstract and the constraints
+# Timing view or resolved constraints of stixel at one corner and mode, and the abstract
 #
 # With several corners in one session, a generated clock's latency mixes them, and a fast
 # view written there takes the slow clock-to-output. Each Liberty view is therefore written
 # in a session of its own (VIEW_CORNER, VIEW_MODE), from the final database and its SPEF.
+# The view's constraints leave out values that a second read of the SDC would not take
+# back, so VIEW_PART names what the session writes: the model, or the resolved constraints
+# (and, at SS in func, the abstract).
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corner.tcl
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-if { $corner ni {SS TT FF} || $mode ni {func shift} } {
-  utl::error FLW 130 "VIEW_CORNER $corner and VIEW_MODE $mode: expected SS, TT or FF, and func or shift"
+set part $::env(VIEW_PART)
+if { $corner ni {SS TT FF} || $mode ni {func shift} || $part ni {model constraints} } {
+  utl::error FLW 130 "VIEW_CORNER $corner, VIEW_MODE $mode and VIEW_PART $part: expected\
+    SS, TT or FF, func or shift, and model or constraints"
 }
 set views $::env(VIEWS_DIR)
 set results $::env(RESULTS)
@@ -25,37 +30,45 @@ if { [regexp {WARNING STA-[0-9]+} $spef_log] } {
 }
 set ::clock_tree_built 1
 
-# Constraints of the mode, resolved at this corner
-read_mode $mode
-check_endpoints
-write_sdc -digits 3 $views/stixel_${mode}_$corner.sdc
+if { $part == "model" } {
+  # Timing view
+  # A view holds nominal delays, since the integrating level applies its own derates and
+  # uncertainty to the view's arcs. The model also counts the clock port's driving cell into
+  # every arc from that port. The view is therefore written from a copy of the SDC without
+  # set_timing_derate, set_clock_uncertainty and set_driving_cell.
+  set stream [open $::env(SDC_FILE)]
+  set text [read $stream]
+  close $stream
+  foreach command {set_timing_derate set_clock_uncertainty set_driving_cell} {
+    if { [regsub -all -line "^$command .*\$" $text {} text] == 0 } {
+      utl::error FLW 132 "no $command line in $::env(SDC_FILE)"
+    }
+  }
+  set view_sdc $views/work/stixel_${mode}_$corner.sdc
+  file mkdir [file dirname $view_sdc]
+  set stream [open $view_sdc w]
+  puts -nonewline $stream $text
+  close $stream
+  set ::env(SDC_FILE) $view_sdc
+  read_mode $mode
+  check_endpoints
 
-# Timing view
-# The model counts the clock port's driving cell into every arc from that port,
-# so the view is written from a copy of the SDC without set_driving_cell. The integrating
-# level gives its own drivers.
-set stream [open $::env(SDC_FILE)]
-set text [read $stream]
-close $stream
-if { [regsub -line {^set_driving_cell .*$} $text {} text] != 1 } {
-  utl::error FLW 132 "expected one set_driving_cell line in $::env(SDC_FILE)"
+  # A Liberty model relates every arc to a clock port, and write_timing_model leaves out any
+  # port whose registers a clock generated inside the block captures or launches. reg_clk is
+  # therefore taken out for the view, so the AXI4-Lite ports and reg_rst_n are timed from clk
+  # through the register clock gate, its latency included. Which clk edges the gate passes is
+  # the integrating level's constraint.
+  delete_generated_clock [get_clocks reg_clk]
+  write_timing_model -library_name stixel_${mode}_$corner -cell_name stixel \
+    $views/stixel_${mode}_$corner.lib
 }
-set view_sdc $views/work/stixel_${mode}_$corner.sdc
-file mkdir [file dirname $view_sdc]
-set stream [open $view_sdc w]
-puts -nonewline $stream $text
-close $stream
-set ::env(SDC_FILE) $view_sdc
-read_mode $mode
 
-# A Liberty model relates every arc to a clock port, and write_timing_model leaves out any
-# port whose registers a clock generated inside the block captures or launches. reg_clk is
-# therefore taken out for the view, so the AXI4-Lite ports and reg_rst_n are timed from clk
-# through the register clock gate, its latency included. Which clk edges the gate passes is
-# the integrating level's constraint.
-delete_generated_clock [get_clocks reg_clk]
-write_timing_model -library_name stixel_${mode}_$corner -cell_name stixel \
-  $views/stixel_${mode}_$corner.lib
+if { $part == "constraints" } {
+  # Constraints of the mode, resolved at this corner
+  read_mode $mode
+  check_endpoints
+  write_sdc -digits 3 $views/stixel_${mode}_$corner.sdc
+}
 
 # Abstract, once
 # The bloated abstract covers every layer that the block uses over the whole block. The chip
@@ -63,7 +76,7 @@ write_timing_model -library_name stixel_${mode}_$corner -cell_name stixel \
 # the keep-out (M1 to M5 and the implants) is opened there, as four rectangles around it.
 # Which layers those are comes from an exact abstract written without the keep-out's own
 # routing obstructions.
-if { $corner == "SS" && $mode == "func" } {
+if { $part == "constraints" && $corner == "SS" && $mode == "func" } {
   set block [ord::get_db_block]
   set blockages [$block getBlockages]
   if { [llength $blockages] != 1 } {

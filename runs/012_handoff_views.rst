@@ -4,8 +4,9 @@ Hand-off views of run 011
 This run wrote the hand-off views from run 011's final database (flow of
 commit eb1d7ce) with the new ``make views``: the GDS, netlist and SPEF as the
 finishing stage left them, an abstract, and a Liberty timing view with the
-resolved constraints for each mode at SS, TT and FF. Six OpenROAD sessions of
-two threads each, one corner and one mode a session, took 88 s together.
+resolved constraints for each mode at SS, TT and FF. Twelve OpenROAD
+sessions of two threads each, one corner, mode and part a session, six at a
+time, took 120 s together.
 ``scripts/check_views.py`` passed on the result::
 
     keep-out [82.992, 102.18, 112.992, 132.18] open in the abstract on M1, M2, M3, M4, M5
@@ -38,13 +39,23 @@ Outputs without arcs         54               23
 Outputs with clock arcs      34               70
 ===========================  ===============  ===============
 
-Two properties of the model were measured rather than assumed. Clearing the
-constraints' derates before writing the FF view left it unchanged to the last
-digit, and so did setting the clock uncertainty to zero, so the views hold
-nominal delays and the chip applies its own OCV and uncertainty. The driving
-cell is left out of the view's constraints, because the model counts it into
-every arc from the clock port. Its effect on this block's views was not
-measured.
+The first views were written after a read of the full SDC, followed by a
+second read of a copy without ``set_driving_cell``. A second read does not
+take back what the first one set, so those views still counted the driver of
+``clk`` into every arc. The model session now reads only the copy, which also
+leaves out ``set_timing_derate`` and ``set_clock_uncertainty``, and the
+resolved constraints come from a session of their own: reading the SDC again
+after ``write_timing_model`` in the same session stopped OpenROAD::
+
+    [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+    10# sta::dbNetwork::vertexId(sta::Pin const*) const
+    12# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+
+Leaving the driving cell out moved ``clk`` to ``res_tvalid`` at FF from 408.8
+to 400.6 ps (at 1.44 fF). Clearing the derates, and separately the clock
+uncertainty, before ``write_timing_model`` had left the FF view unchanged, so
+the model does not take them in; they are left out so that the view's
+constraints say what the view holds.
 
 The two-corner trap
 -------------------
@@ -54,15 +65,17 @@ the FF and SS views with ``write_timing_model -scene``. The FF view took the
 slow delays:
 
 ====================================  ==================  ==================
-Arc at 2.88 fF                        Two corners loaded  One corner a session
+Arc at 1.44 fF                        Two corners loaded  One corner a session
 ====================================  ==================  ==================
-``clk`` to ``res_tvalid``, FF         739.5 ps            408.8 ps
-``clk`` to ``axil_rvalid``, FF        648.4 ps            360.8 ps
-Latest clock tree path, FF            333.6 ps            341.7 ps
-``clk`` to ``res_tvalid``, SS         723.7 ps            741.6 ps
+``clk`` to ``res_tvalid``, FF         739.5 ps            400.6 ps
+``clk`` to ``axil_rvalid``, FF        648.4 ps            352.6 ps
+Latest clock tree path, FF            333.6 ps            333.6 ps
+``clk`` to ``res_tvalid``, SS         723.7 ps            723.7 ps
 ====================================  ==================  ==================
 
-``make views`` therefore writes each view in a session of its own. The check
+The SS view and the clock tree path agree, so the fast corner takes the slow
+delays on the data path only. ``make views`` therefore writes each view in a
+session of its own. The check
 requires every delay table of the views to grow from FF to TT to SS. With the
 two-corner FF view in place of the real one it failed with 154 faults, the
 first of them::
@@ -82,13 +95,42 @@ The check reads the keep-out from the final DEF, and with the kit's default
 abstract in place of ours (which covers M1 to M5 over the keep-out with the
 block's own obstructions) it failed with 114 faults.
 
+Views at a parent
+-----------------
+
+``make view-timing`` reads each ``func`` view into a parent netlist of one
+instance and times every port with plain constraints (an ideal ``clk``, zero
+delay on the other ports, 10 fF on every output, no derate or uncertainty),
+and times the routed block with its SPEF under the same constraints. Slack
+through the view less the block's own, over the ports of each kind:
+
+=======  ==================  ==================  ==================  ==================
+Corner   Input setup (ps)    Input hold (ps)     Output setup (ps)   Output hold (ps)
+=======  ==================  ==================  ==================  ==================
+SS       -10.1 to 0          0 to +15.1          -36.0 to 0          0 to +62.3
+TT       -6.7 to 0           0 to +10.4          -22.2 to 0          0 to +43.2
+FF       -4.9 to 0           0 to +7.9           -15.1 to 0          0 to +30.8
+=======  ==================  ==================  ==================  ==================
+
+No port is more optimistic on setup through the view than in the block (the
+largest difference is +0.0004 ps). Hold is optimistic because each arc of the
+model has one delay table, built from the late paths, which the parent also
+uses for its early analysis. The outputs' setup pessimism may come from the
+block's own wire on each port (9.6 fF on ``res_tvalid``), which the view
+gives as the pin's capacitance and which the parent then adds to the load the
+table is read at. That was not traced further. The integration notes ask the
+chip to time hold at the block's ports flat, or to keep that margin.
+
 Not done
 --------
 
-- The views were not read back into a chip-level timing run, so the arcs have
-  not been compared with flat timing of the block in a parent.
+- The views were read into a parent of one instance only (``make
+  view-timing``), not into a chip, and only the ``func`` views were compared.
 - The abstract gives the monitor in the keep-out no way out: the block's M6
   and M7 wires cross the keep-out and every layer is obstructed around it.
   The specification reserves no tracks for the monitor's connections.
 - The scratch sessions for the two-corner trial, the derate and uncertainty
   trials and the exact abstracts are not committed.
+- ``make view-timing`` is a diagnostic and judges no limit, so it was not
+  made to fail on a bad input. It stops on an unparsed slack or a port timed
+  on one side only.

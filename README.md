@@ -89,9 +89,13 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   block's M6 and M7 wires cross the keep-out and every layer is obstructed
   around it, so the monitor has no way out through the block. The
   specification reserves no tracks for its connections.
-- The hand-off views (run 012) were checked for ports, corner order and the
-  keep-out, but not read back into a chip-level timing run or compared with
-  flat timing of the block in a parent.
+- The Liberty views (run 012) are optimistic on hold at the ports, since
+  each arc has one delay table from the late paths: by up to 15 ps on
+  inputs and 62 ps on outputs at SS, 8 and 31 ps at FF, against the routed
+  block under the same constraints (`make view-timing`). They are never
+  optimistic on setup. The integration notes ask the chip to time hold at
+  the block's ports flat. The views were read into a parent of one instance,
+  not into a chip.
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
@@ -137,7 +141,7 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
 | `flow/` | The ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, hand-off views) and two diagnostics (RC paths, hold cells) |
+| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, hand-off views) and three diagnostics (RC paths, hold cells, view timing) |
 | `signoff/` | The sign-off configuration, the specification's limits and pending items |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | The run table, run records and the layout picture |
@@ -175,9 +179,10 @@ view with the resolved SDC for each mode at SS, TT and FF, each written by
 a session that loads one corner only. `scripts/check_views.py` then checks
 that every port is in the abstract and the views, that every delay grows
 from FF to TT to SS, and that the abstract leaves the keep-out open on the
-layers that the block blocks over it. The integration notes in
-`doc/integration.rst` describe the views and what the chip must give the
-block.
+layers that the block blocks over it. `make view-timing` reads each
+functional view into a parent of one instance and compares its port slacks
+with the routed block's. The integration notes in `doc/integration.rst`
+describe the views and what the chip must give the block.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the
