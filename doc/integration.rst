@@ -136,23 +136,24 @@ at a core edge that ends a ``reg_phase`` high cycle.
 ``make view-timing`` times every port through each ``func`` view in a parent
 netlist and compares it with the routed block under the same plain
 constraints (an ideal ``clk``, zero delay on every other port, 10 fF on every
-output, no derate). The views are never more optimistic on setup: inputs read
-up to 10 ps and outputs up to 36 ps worse than the block at SS. They are
-optimistic on hold, because a model arc has one delay table, taken from the
-late paths: by up to 15 ps on inputs and 62 ps on outputs at SS, and 8 and
-31 ps at FF. The chip should therefore time hold at the block's ports flat,
-from ``stixel.v`` and ``stixel.spef``, or keep that much hold margin on them.
+output, no derate). On the inputs the views agree with the block, except
+that ``rst_n`` reads 10.1 ps worse at SS through its arcs to the ready
+outputs. On the outputs they are pessimistic on setup and optimistic on
+hold, because a model arc has one delay table, which the parent also uses
+for its early analysis. The chip should therefore time hold at the block's
+outputs flat, from ``stixel.v`` and ``stixel.spef``, or keep the margin in
+the table on them.
 
-=======  ==================  ==================  ==================  ==================
-Corner   Input setup (ps)    Input hold (ps)     Output setup (ps)   Output hold (ps)
-=======  ==================  ==================  ==================  ==================
-SS       -10.1 to 0          0 to +15.1          -36.0 to 0          0 to +62.3
-TT       -6.7 to 0           0 to +10.4          -22.2 to 0          0 to +43.2
-FF       -4.9 to 0           0 to +7.9           -15.1 to 0          0 to +30.8
-=======  ==================  ==================  ==================  ==================
+=======  ====================  ====================
+Corner   Output setup (ps)     Output hold (ps)
+=======  ====================  ====================
+SS       -36.0 to -4.5         +6.6 to +62.3
+TT       -22.2 to -3.1         +4.5 to +43.2
+FF       -15.1 to -2.3         +3.5 to +30.8
+=======  ====================  ====================
 
-Each entry is the slack through the view less the block's own, over the
-ports of that kind, so a positive figure is optimistic.
+Each entry is the slack through the view less the block's own, over the 70
+outputs with arcs, so a positive figure is optimistic.
 
 Both resets are synchronous and active low. Each one also gates its domain's
 ready outputs within the cycle, so the views carry combinational arcs from

@@ -102,24 +102,37 @@ Views at a parent
 instance and times every port with plain constraints (an ideal ``clk``, zero
 delay on the other ports, 10 fF on every output, no derate or uncertainty),
 and times the routed block with its SPEF under the same constraints. Slack
-through the view less the block's own, over the ports of each kind:
+through the view less the block's own::
 
-=======  ==================  ==================  ==================  ==================
-Corner   Input setup (ps)    Input hold (ps)     Output setup (ps)   Output hold (ps)
-=======  ==================  ==================  ==================  ==================
-SS       -10.1 to 0          0 to +15.1          -36.0 to 0          0 to +62.3
-TT       -6.7 to 0           0 to +10.4          -22.2 to 0          0 to +43.2
-FF       -4.9 to 0           0 to +7.9           -15.1 to 0          0 to +30.8
-=======  ==================  ==================  ==================  ==================
+    SS: slack through the view less the block's own (ps)
+      ports                  check  count    least     most
+      inputs                 hold     363     -0.0      0.0
+      inputs                 setup    363    -10.1      0.0
+      outputs                hold      70      6.6     62.3
+      outputs                setup     70    -36.0     -4.5
 
-No port is more optimistic on setup through the view than in the block (the
-largest difference is +0.0004 ps). Hold is optimistic because each arc of the
-model has one delay table, built from the late paths, which the parent also
-uses for its early analysis. The outputs' setup pessimism may come from the
-block's own wire on each port (9.6 fF on ``res_tvalid``), which the view
-gives as the pin's capacitance and which the parent then adds to the load the
-table is read at. That was not traced further. The integration notes ask the
-chip to time hold at the block's ports flat, or to keep that margin.
+=======  ====================  ====================  ====================
+Corner   Input setup (ps)      Output setup (ps)     Output hold (ps)
+=======  ====================  ====================  ====================
+SS       -10.1 to 0            -36.0 to -4.5         +6.6 to +62.3
+TT       -6.7 to 0             -22.2 to -3.1         +4.5 to +43.2
+FF       -4.9 to 0             -15.1 to -2.3         +3.5 to +30.8
+=======  ====================  ====================  ====================
+
+Input hold agrees on every port, and input setup on every port but
+``rst_n``, whose paths through the combinational arcs to the ready outputs
+read worse through the view. On the outputs the view is pessimistic on setup
+and optimistic on hold. Each arc of the model has one delay table, which the
+parent uses for its early analysis as well as the late one. The setup
+pessimism may come from the block's own wire on each port (9.6 fF on
+``res_tvalid``), which the view gives as the pin's capacitance and which the
+parent then adds to the load the table is read at. That was not traced
+further. The integration notes ask the chip to time hold at the block's
+outputs flat, or to keep that margin.
+
+A first summary grouped the ports by name alone and counted ``disp_tready``
+and ``foot_ready`` with the inputs, which showed input hold as optimistic by
+up to 15.1 ps. The summary now groups by direction as well.
 
 Not done
 --------

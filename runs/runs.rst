@@ -229,3 +229,13 @@ only where the run measured them.
      - as run 011
      - 7,189
      - 51,440
+   * - :doc:`013_clean_checkout_rebuild`
+     - 384d974 (flow of eb1d7ce), clean clone in another folder
+     - ECO (two rounds), GDS, sign-off, views
+     - +21.0 (sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0 (sign-off routing, DRC, LVS)
+     - 7,174
+     - 51,292

@@ -76,12 +76,13 @@ set_load 10 [get_ports -filter "direction == output" *]
 
 # Worst setup and hold slack at each port, in ps
 set stream [open $out/${side}_$corner.csv w]
-puts $stream "port,setup,hold"
+puts $stream "port,direction,setup,hold"
 foreach port [lsort [get_ports *]] {
   set name [get_full_name $port]
   if { $name in {clk scan_en VDD VSS} } {
     continue
   }
-  puts $stream [format "%s,%s,%s" $name [get_property $port slack_max] [get_property $port slack_min]]
+  puts $stream [format "%s,%s,%s,%s" $name [get_property $port direction] \
+    [get_property $port slack_max] [get_property $port slack_min]]
 }
 close $stream

@@ -18,11 +18,11 @@ def read(path):
     return rows
 
 
-def group(port):
+def group(port, direction):
     name = re.sub(r"\[\d+\]$", "", port)
     if name.startswith(("disp_", "foot_", "res_")):
-        return name.split("_")[0] + "_*"
-    return name
+        name = name.split("_")[0] + "_*"
+    return f"{name} {direction}"
 
 
 def main():
@@ -36,6 +36,7 @@ def main():
             faults.append(f"{corner}: ports differ: {sorted(set(block) ^ set(view))[:5]}")
             continue
         differences = defaultdict(list)
+        totals = defaultdict(list)
         for port in block:
             for check in ("setup", "hold"):
                 try:
@@ -50,11 +51,17 @@ def main():
                     if (abs(ours) >= INFINITE) != (abs(theirs) >= INFINITE) and ours != 0.0:
                         faults.append(f"{corner}: {port} {check} is timed on one side only")
                     continue
-                differences[(group(port), check)].append(theirs - ours)
+                if block[port]["direction"] != view[port]["direction"]:
+                    faults.append(f"{corner}: {port} is {block[port]['direction']} in the block "
+                                  f"and {view[port]['direction']} in the view")
+                    continue
+                differences[(group(port, block[port]["direction"]), check)].append(theirs - ours)
+                side = "inputs" if block[port]["direction"] == "input" else "outputs"
+                totals[(side, check)].append(theirs - ours)
         print(f"{corner}: slack through the view less the block's own (ps)")
-        print(f"  {'ports':16s} {'check':6s} {'count':>5s} {'least':>8s} {'most':>8s}")
-        for (name, check), values in sorted(differences.items()):
-            print(f"  {name:16s} {check:6s} {len(values):5d} {min(values):8.1f} {max(values):8.1f}")
+        print(f"  {'ports':22s} {'check':6s} {'count':>5s} {'least':>8s} {'most':>8s}")
+        for (name, check), values in sorted(differences.items()) + sorted(totals.items()):
+            print(f"  {name:22s} {check:6s} {len(values):5d} {min(values):8.1f} {max(values):8.1f}")
     for fault in faults[:20]:
         print(fault)
     if faults:

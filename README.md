@@ -15,8 +15,10 @@ OpenROAD stages.
 `signoff run signoff/stixel.toml` gives **SIGNOFF PASS** on run 011, which
 `make signoff` built from an empty build folder with the flow of commit
 eb1d7ce, which is the flow at the head of the repository: all 29 checks
-pass in both modes. The block is not signed off as
-a whole, because the per-layer RC fit, one of the two flow deliverables,
+pass in both modes. Run 013 rebuilt the same flow from a clean clone in
+another folder and also gave SIGNOFF PASS, with the worst setup at SS
++21.0 ps instead of +33.5 ps, since the two runs parted at global route.
+The block is not signed off as a whole, because the per-layer RC fit, one of the two flow deliverables,
 misses both of its targets. It stands in `signoff/pending` (`rc_fit`) with
 its best figures and their causes.
 
@@ -89,13 +91,13 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   block's M6 and M7 wires cross the keep-out and every layer is obstructed
   around it, so the monitor has no way out through the block. The
   specification reserves no tracks for its connections.
-- The Liberty views (run 012) are optimistic on hold at the ports, since
-  each arc has one delay table from the late paths: by up to 15 ps on
-  inputs and 62 ps on outputs at SS, 8 and 31 ps at FF, against the routed
-  block under the same constraints (`make view-timing`). They are never
-  optimistic on setup. The integration notes ask the chip to time hold at
-  the block's ports flat. The views were read into a parent of one instance,
-  not into a chip.
+- The Liberty views (run 012) are optimistic on hold at the outputs, since
+  each arc has one delay table: by up to 62 ps at SS and 31 ps at FF
+  against the routed block under the same constraints (`make
+  view-timing`). On the outputs they are pessimistic on setup, and on the
+  inputs they agree but for `rst_n` (10 ps pessimistic at SS). The
+  integration notes ask the chip to time hold at the block's outputs flat.
+  The views were read into a parent of one instance, not into a chip.
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
