@@ -18,9 +18,9 @@ eb1d7ce, which is the flow at the head of the repository: all 29 checks
 pass in both modes. Run 013 rebuilt the same flow from a clean clone in
 another folder and also gave SIGNOFF PASS, with the worst setup at SS
 +21.0 ps instead of +33.5 ps, since the two runs parted at global route.
-The block is not signed off as a whole, because the per-layer RC fit, one of the two flow deliverables,
-misses both of its targets. It stands in `signoff/pending` (`rc_fit`) with
-its best figures and their causes.
+The block is not signed off as a whole, because the per-layer RC fit, one
+of the two flow deliverables, misses both of its targets. It stands in
+`signoff/pending` (`rc_fit`) with its best figures and their causes.
 
 RTL freeze: the RTL of commit 0d9a90c is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. The outline at
