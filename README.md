@@ -162,7 +162,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's own tests, `signoff run signoff/stixel.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 the floorplan, scan and SLVT checks, and `signoff run --early` on the placed
-database. It took 731 s in a rehearsal of `.ci/run` on commit 61150bc
+database. It took 713 s in a rehearsal of `.ci/run` on commit 8d9f4bd
 (1,525 s in CI on commit ee37241).
 
 `make signoff` builds the level from the checkout to GDS, runs `signoff run
