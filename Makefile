@@ -227,7 +227,7 @@ RC_ENV := $(STAGE_ENV) SIGNOFF_MODE=func RC_DIR=$(abspath $(RC_DIR)) RC_FILE=$(a
   ROUTED_DB=$(abspath $(ROUTED_DB)) CTS_DB=$(abspath $(CTS_DB))
 RC_OPENROAD := openroad -no_init -exit -threads 4
 
-.PHONY: rc-fit rc-check rc-paths margins
+.PHONY: rc-fit rc-check rc-paths rc-neighbours margins
 rc-fit:
 	@mkdir -p $(RC_DIR)
 	@rm -f $(RC_DIR)/rc_fit.rpt $(RC_DIR)/layer_rc.tcl
@@ -253,6 +253,16 @@ rc-paths:
 	@$(RC_ENV) RC_VIEW=estimated $(RC_OPENROAD) -log $(RC_DIR)/paths_estimated.log \
 	  scripts/compare_rc_paths.tcl > /dev/null || { tail -n 5 $(RC_DIR)/paths_estimated.log; exit 1; }
 	@cat $(RC_DIR)/rc_paths.rpt
+
+# rc-neighbours fits rc-fit's nets again with a second value per layer for wire beside another
+# net or a strap, expected from the route guides' density or read from the routed tracks
+rc-neighbours:
+	@test -f $(RC_DIR)/nets.csv || { echo "rc-neighbours: no $(RC_DIR)/nets.csv, run make rc-fit first"; exit 1; }
+	@rm -f $(RC_DIR)/wires.csv $(RC_DIR)/guides.csv $(RC_DIR)/tracks.txt $(RC_DIR)/gcells.txt \
+	  $(RC_DIR)/rc_neighbours.rpt
+	@$(RC_ENV) $(RC_OPENROAD) -log $(RC_DIR)/dump_wires.log scripts/dump_wires.tcl > /dev/null || \
+	  { tail -n 5 $(RC_DIR)/dump_wires.log; exit 1; }
+	python3 scripts/rc_neighbours.py $(RC_DIR)
 
 margins:
 	python3 scripts/stage_margins.py $(FLOW_BUILD)/reports

@@ -34,12 +34,13 @@ if { $part == "model" } {
   # Timing view
   # A view holds nominal delays, since the integrating level applies its own derates and
   # uncertainty to the view's arcs. The model also counts the clock port's driving cell into
-  # every arc from that port. The view is therefore written from a copy of the SDC without
-  # set_timing_derate, set_clock_uncertainty and set_driving_cell.
+  # every arc from that port, and adds each table's load to the output's set_load, which the
+  # parent then adds again. The view is therefore written from a copy of the SDC without
+  # set_timing_derate, set_clock_uncertainty, set_driving_cell and set_load.
   set stream [open $::env(SDC_FILE)]
   set text [read $stream]
   close $stream
-  foreach command {set_timing_derate set_clock_uncertainty set_driving_cell} {
+  foreach command {set_timing_derate set_clock_uncertainty set_driving_cell set_load} {
     if { [regsub -all -line "^$command .*\$" $text {} text] == 0 } {
       utl::error FLW 132 "no $command line in $::env(SDC_FILE)"
     }
