@@ -39,10 +39,12 @@ views to grow from FF to TT to SS, and every port of the netlist to appear in
 the abstract and in every view.
 
 The views are written from the block's constraints without their derates,
-clock uncertainty and input driving cells, so they hold nominal delays and
-the chip applies its own derates and uncertainty to them as to any cell.
-With the driving cells in place, the model counted the driver of ``clk``
-into every arc (8.2 ps on ``clk`` to ``res_tvalid`` at FF). ``VDD`` and
+clock uncertainty, input driving cells and output loads, so they hold
+nominal delays, and the chip applies its own derates, uncertainty and loads
+to them as to any cell. With the driving cells in place, the model counted
+the driver of ``clk`` into every arc (8.2 ps on ``clk`` to ``res_tvalid`` at
+FF), and with the loads in place every output table read as if 10 fF more
+were on the pin (about 34 ps at SS). ``VDD`` and
 ``VSS`` appear in the views as inputs without arcs.
 
 Placement and pins
@@ -136,24 +138,28 @@ at a core edge that ends a ``reg_phase`` high cycle.
 ``make view-timing`` times every port through each ``func`` view in a parent
 netlist and compares it with the routed block under the same plain
 constraints (an ideal ``clk``, zero delay on every other port, 10 fF on every
-output, no derate). On the inputs the views agree with the block, except
-that ``rst_n`` reads 10.1 ps worse at SS through its arcs to the ready
-outputs. On the outputs they are pessimistic on setup and optimistic on
-hold, because a model arc has one delay table, which the parent also uses
-for its early analysis. The chip should therefore time hold at the block's
-outputs flat, from ``stixel.v`` and ``stixel.spef``, or keep the margin in
-the table on them.
+output, no derate). On the inputs the views agree with the block within
+0.7 ps. On the outputs they are optimistic, a little on setup and more on
+hold:
 
 =======  ====================  ====================
 Corner   Output setup (ps)     Output hold (ps)
 =======  ====================  ====================
-SS       -36.0 to -4.5         +6.6 to +62.3
-TT       -22.2 to -3.1         +4.5 to +43.2
-FF       -15.1 to -2.3         +3.5 to +30.8
+SS       +0.5 to +5.9          +1.1 to +34.2
+TT       +0.4 to +7.7          +0.2 to +22.6
+FF       +0.5 to +9.8          +0.1 to +16.6
 =======  ====================  ====================
 
 Each entry is the slack through the view less the block's own, over the 70
-outputs with arcs, so a positive figure is optimistic.
+outputs with arcs, so a positive figure is optimistic. Setup is within
+0.7 ps on every output but ``res_tdata[16]``, ``res_tvalid`` and
+``res_tlast``, which have about 10 fF of wire inside the block that the view
+gives as pin capacitance without its resistance. Hold is optimistic because
+a model arc has one delay table, from the late analysis, while the block's
+early analysis uses the cells' smaller pin capacitances and reaches the
+output sooner. The chip should therefore time hold at the block's outputs
+flat, from ``stixel.v`` and ``stixel.spef``, or keep the margin in the table
+on them, and allow 10 ps of setup on those three outputs.
 
 Both resets are synchronous and active low. Each one also gates its domain's
 ready outputs within the cycle, so the views carry combinational arcs from

@@ -239,3 +239,23 @@ only where the run measured them.
      - 0 (sign-off routing, DRC, LVS)
      - 7,174
      - 51,292
+   * - :doc:`014_rc_neighbours`
+     - e32c562 (database of run 011)
+     - RC analysis of the routed database (``make rc-neighbours``)
+     - as run 011
+     - as run 011
+     - as run 011
+     - as run 011
+     - as run 011
+     - 7,189
+     - 51,440
+   * - :doc:`015_view_output_load`
+     - e32c562 (database of run 011)
+     - hand-off views again, without the output load
+     - as run 011
+     - as run 011
+     - as run 011
+     - as run 011
+     - as run 011
+     - 7,189
+     - 51,440

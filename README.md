@@ -53,7 +53,7 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
 | Static IR drop, func | 2.5% per rail | 0.98% VDD, 0.99% VSS at 72.7 mW (sign-off, SRAMs at their assumed power) | met |
 | Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS (`make shift-ir`, own script, estimate with the SRAMs' assumed power) | met |
 | Coverage | 90% lines and branches | passes (100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20) | met |
-| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | values refitted on this route: 75.3% of nets on net capacitance (75.4% is the most any per-layer values reach on it), 153 of 200 endpoints; values that the stages used: 72.9% and 140 of 200 | missed |
+| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | values refitted on this route: 75.3% of nets on net capacitance (75.4% is the most any per-layer values reach on it), 153 of 200 endpoints; values that the stages used: 72.9% and 140 of 200; with global route's density as a second value per layer 80.3% (run 014) | missed |
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +16.1, -45.9, +23.1, -6.2 ps, all covered (`make margins`; last figure is the flow's own two-corner report) | met |
 | Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations, 0 shorts and opens; DRC passes on 144 of 720 windows; LVS passes (metal traced to pins) | met |
 
@@ -65,7 +65,13 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   the routed lengths themselves reaches 75.4%, so no per-layer values meet
   90% on this route: capacitance per micrometre follows each wire's
   neighbours (0.090 to 0.207 fF/um on M3 between the 5th and 95th
-  percentile in run 009). Post-clock-tree slack comes within 30 ps on 153 of
+  percentile in run 009). Run 014 (`make rc-neighbours`) measured that
+  directly: with the length beside another net or strap as a second value
+  per layer, 97.5% of nets come within 15%, but that length exists only
+  after detailed routing. Global route's density in its place gives 80.3%,
+  and the routed density over four tracks either side 83.5%, so no
+  estimate before detailed routing met the target in five attempts.
+  Post-clock-tree slack comes within 30 ps on 153 of
   200 endpoints with the refitted values and on 140 with the values the
   stages used. `make rc-paths` traces the misses to hold cells that global
   route adds after the tree, to clock-gate enable nets that the router takes
@@ -91,13 +97,15 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   block's M6 and M7 wires cross the keep-out and every layer is obstructed
   around it, so the monitor has no way out through the block. The
   specification reserves no tracks for its connections.
-- The Liberty views (run 012) are optimistic on hold at the outputs, since
-  each arc has one delay table: by up to 62 ps at SS and 31 ps at FF
-  against the routed block under the same constraints (`make
-  view-timing`). On the outputs they are pessimistic on setup, and on the
-  inputs they agree but for `rst_n` (10 ps pessimistic at SS). The
-  integration notes ask the chip to time hold at the block's outputs flat.
-  The views were read into a parent of one instance, not into a chip.
+- The Liberty views (run 015) are optimistic on hold at the outputs, since
+  each arc has one delay table from the late analysis: by up to 34.2 ps at
+  SS and 16.6 ps at FF against the routed block under the same constraints
+  (`make view-timing`). Setup at the outputs is within 0.7 ps but on
+  `res_tdata[16]`, `res_tvalid` and `res_tlast`, whose 10 fF of port wire
+  the view gives without its resistance (5.9 ps optimistic at SS, 9.8 ps at
+  FF), and the inputs agree within 0.7 ps. The integration notes ask the
+  chip to time hold at the block's outputs flat. The views were read into
+  a parent of one instance, not into a chip.
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
@@ -143,7 +151,7 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
 | `flow/` | The ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, hand-off views) and three diagnostics (RC paths, hold cells, view timing) |
+| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, hand-off views) and four diagnostics (RC paths, RC neighbours, hold cells, view timing) |
 | `signoff/` | The sign-off configuration, the specification's limits and pending items |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | The run table, run records and the layout picture |
@@ -189,6 +197,6 @@ describe the views and what the chip must give the block.
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the
 content of its inputs changes), `make check-scan DB=...`, `check-xprop`,
-`rc-fit`, `rc-check`, `rc-paths`, `hold-cells` and `margins`, and `make
+`rc-fit`, `rc-check`, `rc-paths`, `rc-neighbours`, `hold-cells` and `margins`, and `make
 runs/layout.png` for the picture above, made from the placement stage's
 image with ImageMagick.
