@@ -302,7 +302,7 @@ views: $(RESULTS)/6_final.gds
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/work
 	@status=0; \
-	for part in model constraints; do \
+	for part in model early constraints; do \
 	  for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	    name=$${part}_$${mode}_$$corner; \
 	    $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_PART=$$part VIEW_CORNER=$$corner \
@@ -312,6 +312,10 @@ views: $(RESULTS)/6_final.gds
 	  for job in $$(jobs -p); do wait $$job || status=1; done; \
 	done; \
 	if [ $$status != 0 ]; then tail -n 3 $(VIEWS)/work/*.out; exit 1; fi
+	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/merge_view_checks.py $(VIEWS)/stixel_$${mode}_$$corner.lib \
+	    $(VIEWS)/stixel_$${mode}_$${corner}_early.lib || exit 1; \
+	done; done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/stixel.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/stixel.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/stixel.spef

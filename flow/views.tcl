@@ -4,8 +4,9 @@
 # view written there takes the slow clock-to-output. Each Liberty view is therefore written
 # in a session of its own (VIEW_CORNER, VIEW_MODE), from the final database and its SPEF.
 # The view's constraints leave out values that a second read of the SDC would not take
-# back, so VIEW_PART names what the session writes: the model, or the resolved constraints
-# (and, at SS in func, the abstract).
+# back, so VIEW_PART names what the session writes: the model, the early model (from the
+# cells' early pin capacitances, for hold), or the resolved constraints (and, at SS in func,
+# the abstract).
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corner.tcl
@@ -13,14 +14,14 @@ source $::env(FLOW_DIR)/corner.tcl
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set part $::env(VIEW_PART)
-if { $corner ni {SS TT FF} || $mode ni {func shift} || $part ni {model constraints} } {
+if { $corner ni {SS TT FF} || $mode ni {func shift} || $part ni {model early constraints} } {
   utl::error FLW 130 "VIEW_CORNER $corner, VIEW_MODE $mode and VIEW_PART $part: expected\
-    SS, TT or FF, func or shift, and model or constraints"
+    SS, TT or FF, func or shift, and model, early or constraints"
 }
 set views $::env(VIEWS_DIR)
 set results $::env(RESULTS)
 
-read_corner $corner
+read_corner $corner [expr { $part == "early" ? "early" : "nominal" }]
 read_db $results/6_final.odb
 utl::teeStringBegin
 read_spef -corner $corner $results/6_final.spef
@@ -30,7 +31,7 @@ if { [regexp {WARNING STA-[0-9]+} $spef_log] } {
 }
 set ::clock_tree_built 1
 
-if { $part == "model" } {
+if { $part in {model early} } {
   # Timing view
   # A view holds nominal delays, since the integrating level applies its own derates and
   # uncertainty to the view's arcs. The model also counts the clock port's driving cell into
@@ -45,7 +46,7 @@ if { $part == "model" } {
       utl::error FLW 132 "no $command line in $::env(SDC_FILE)"
     }
   }
-  set view_sdc $views/work/stixel_${mode}_$corner.sdc
+  set view_sdc $views/work/stixel_${mode}_${corner}_$part.sdc
   file mkdir [file dirname $view_sdc]
   set stream [open $view_sdc w]
   puts -nonewline $stream $text
@@ -60,8 +61,8 @@ if { $part == "model" } {
   # through the register clock gate, its latency included. Which clk edges the gate passes is
   # the integrating level's constraint.
   delete_generated_clock [get_clocks reg_clk]
-  write_timing_model -library_name stixel_${mode}_$corner -cell_name stixel \
-    $views/stixel_${mode}_$corner.lib
+  set name stixel_${mode}_$corner[expr { $part == "early" ? "_early" : "" }]
+  write_timing_model -library_name $name -cell_name stixel $views/$name.lib
 }
 
 if { $part == "constraints" } {

@@ -74,8 +74,8 @@ def keepout(def_path):
 def check(views, def_path):
     faults = []
     names = ["stixel.gds", "stixel.lef", "stixel.v", "stixel.spef"]
-    names += [f"stixel_{mode}_{corner}.{ext}" for mode in MODES for corner in CORNERS
-              for ext in ("lib", "sdc")]
+    names += [f"stixel_{mode}_{corner}{suffix}" for mode in MODES for corner in CORNERS
+              for suffix in (".lib", "_early.lib", ".sdc")]
     for name in names:
         path = views / name
         if not path.is_file() or path.stat().st_size == 0:
@@ -113,12 +113,17 @@ def check(views, def_path):
                 faults.append(f"stixel.lef: {layer} obstruction {line.strip()} covers the keep-out")
     print(f"keep-out {box} open in the abstract on {', '.join(layers)}")
 
-    # Timing views: the netlist's ports, and every table at FF below TT below SS
+    # Timing views: the netlist's ports, every table at FF below TT below SS, and every early
+    # table at or below the late one
     for mode in MODES:
         corners = {corner: liberty_pins(views / f"stixel_{mode}_{corner}.lib")
                    for corner in CORNERS}
-        for corner, pins in corners.items():
-            name = f"stixel_{mode}_{corner}.lib"
+        early = {corner: liberty_pins(views / f"stixel_{mode}_{corner}_early.lib")
+                 for corner in CORNERS}
+        views_by_name = {f"stixel_{mode}_{corner}.lib": corners[corner] for corner in CORNERS}
+        views_by_name.update({f"stixel_{mode}_{corner}_early.lib": early[corner]
+                              for corner in CORNERS})
+        for name, pins in views_by_name.items():
             for port, direction in ports.items():
                 if port not in pins:
                     faults.append(f"{name} lacks port {port}")
@@ -159,6 +164,31 @@ def check(views, def_path):
             faults.append(f"{mode}: no timing tables compared")
         else:
             print(f"{mode}: {compared} delay tables compared across the corners")
+
+        compared = 0
+        lower = 0
+        for corner in CORNERS:
+            for port, (_, arcs) in corners[corner].items():
+                for kind, related, tables in arcs:
+                    match = [t[2] for t in early[corner].get(port, ("", []))[1]
+                             if t[0] == kind and t[1] == related]
+                    for table, late_values in tables.items():
+                        if not table.startswith("cell_"):
+                            continue
+                        if not match or len(match[0].get(table, [])) != len(late_values):
+                            faults.append(f"{mode} {corner}: {port} {kind} {table} from {related} "
+                                          "missing or of another size in the early view")
+                            continue
+                        compared += 1
+                        pairs = list(zip(match[0][table], late_values))
+                        if any(early_value > late_value + 0.001 for early_value, late_value in pairs):
+                            faults.append(f"{mode} {corner}: {port} {kind} {table} from {related} "
+                                          "is later in the early view")
+                        lower += any(early_value < late_value for early_value, late_value in pairs)
+        if lower == 0:
+            faults.append(f"{mode}: no early table below its late one")
+        else:
+            print(f"{mode}: {compared} early delay tables at or below the late ones, {lower} below")
     return faults
 
 

@@ -4,7 +4,8 @@
 # zero delay from it, 10 fF on every output, and no derate, uncertainty or driving cell, as
 # the views are written. Without reg_clk, the AXI4-Lite registers take clk through their
 # gate, as in the views. VIEW_SIDE is block (the routed database with its SPEF, which also
-# writes the parent's netlist) or view (that netlist around the Liberty view).
+# writes the parent's netlist) or view (that netlist around the Liberty views, the early one
+# for min delays).
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corner.tcl
@@ -55,7 +56,8 @@ if { $side == "block" } {
   read_lef $::tech_lef
   read_lef $::env(VIEWS_DIR)/stixel.lef
   define_corners $corner
-  read_liberty -corner $corner $::env(VIEWS_DIR)/stixel_func_$corner.lib
+  read_liberty -corner $corner -max $::env(VIEWS_DIR)/stixel_func_$corner.lib
+  read_liberty -corner $corner -min $::env(VIEWS_DIR)/stixel_func_${corner}_early.lib
   read_verilog $wrapper
   link_design parent
 }
