@@ -15,20 +15,22 @@ Views
 ``make views`` writes the views to ``build/views/`` from the final database
 and checks them with ``scripts/check_views.py``.
 
-=========================  ==========================================================
-File                       Contents
-=========================  ==========================================================
-``stixel.gds``             Layout. The SRAMs have no layout in the kit and stay empty
-                           cells (``fakeram7_*``), so the chip's merge must allow them.
-``stixel.lef``             Abstract: pins, and obstructions on M1 to M9 over the whole
-                           block except the keep-out (below)
-``stixel.v``               Netlist, without fill and tap cells and without supply ports
-``stixel.spef``            OpenRCX parasitics. The kit has one set of extraction rules,
-                           so the file serves every corner.
-``stixel_MODE_CORNER.lib`` Timing view, for ``func`` and ``shift`` at SS, TT and FF
-``stixel_MODE_CORNER.sdc`` The block's own constraints in that mode, resolved at that
-                           corner, for timing the netlist with its SPEF
-=========================  ==========================================================
+=================================  ==========================================================
+File                               Contents
+=================================  ==========================================================
+``stixel.gds``                     Layout. The SRAMs have no layout in the kit and stay empty
+                                   cells (``fakeram7_*``), so the chip's merge must allow them.
+``stixel.lef``                     Abstract: pins, and obstructions on M1 to M9 over the whole
+                                   block except the keep-out (below)
+``stixel.v``                       Netlist, without fill and tap cells and without supply ports
+``stixel.spef``                    OpenRCX parasitics. The kit has one set of extraction rules,
+                                   so the file serves every corner.
+``stixel_MODE_CORNER.lib``         Timing view, for ``func`` and ``shift`` at SS, TT and FF
+``stixel_MODE_CORNER_early.lib``   Early timing view of the same mode and corner, for min
+                                   delays (below)
+``stixel_MODE_CORNER.sdc``         The block's own constraints in that mode, resolved at that
+                                   corner, for timing the netlist with its SPEF
+=================================  ==========================================================
 
 Each timing view is written by an OpenROAD session that loads one corner
 only. With two corners loaded, the fast view takes the slow corner's delays:
@@ -135,31 +137,43 @@ multicycle of two core cycles with the matching hold. The reason for such an
 exception is the assertion in ``stx_reg_clock`` that ``reg_clk`` rises only
 at a core edge that ends a ``reg_phase`` high cycle.
 
-``make view-timing`` times every port through each ``func`` view in a parent
-netlist and compares it with the routed block under the same plain
-constraints (an ideal ``clk``, zero delay on every other port, 10 fF on every
-output, no derate). On the inputs the views agree with the block within
-0.7 ps. On the outputs they are optimistic, a little on setup and more on
-hold:
+A timing view has one delay table for each arc, from the late analysis. The
+block's early analysis takes the lower end of each cell pin's capacitance
+range in the kit's Liberty, about 73% of the nominal value, so its clock and
+output paths are faster, and a view of late delays alone read hold at the
+outputs up to 34.2 ps optimistic at SS. Each mode and corner therefore has a
+second, early view. Its delay arcs come from a model session that reads
+Liberty copies with the lower ends as nominal values, and its setup and hold
+arcs from the nominal view, because those already pair early data with a
+late clock. The chip reads the two as a min and max pair, for example in
+OpenSTA::
+
+    read_liberty -corner SS -max stixel_func_SS.lib
+    read_liberty -corner SS -min stixel_func_SS_early.lib
+
+``make view-timing`` times every port through each ``func`` pair in a parent
+netlist in this way, and compares it with the routed block under the same
+plain constraints (an ideal ``clk``, zero delay on every other port, 10 fF on
+every output, no derate). On the inputs the views agree with the block
+within 0.7 ps. On the outputs:
 
 =======  ====================  ====================
 Corner   Output setup (ps)     Output hold (ps)
 =======  ====================  ====================
-SS       +0.5 to +5.9          +1.1 to +34.2
-TT       +0.4 to +7.7          +0.2 to +22.6
-FF       +0.5 to +9.8          +0.1 to +16.6
+SS       +0.5 to +5.9          -6.6 to +2.0
+TT       +0.4 to +7.7          -8.3 to +0.8
+FF       +0.5 to +9.8          -10.3 to +0.3
 =======  ====================  ====================
 
-Each entry is the slack through the view less the block's own, over the 70
+Each entry is the slack through the views less the block's own, over the 70
 outputs with arcs, so a positive figure is optimistic. Setup is within
 0.7 ps on every output but ``res_tdata[16]``, ``res_tvalid`` and
 ``res_tlast``, which have about 10 fF of wire inside the block that the view
-gives as pin capacitance without its resistance. Hold is optimistic because
-a model arc has one delay table, from the late analysis, while the block's
-early analysis uses the cells' smaller pin capacitances and reaches the
-output sooner. The chip should therefore time hold at the block's outputs
-flat, from ``stixel.v`` and ``stixel.spef``, or keep the margin in the table
-on them, and allow 10 ps of setup on those three outputs.
+gives as pin capacitance without its resistance. On hold the only optimistic
+outputs are ``axil_rvalid`` and ``axil_bvalid`` (2.0 and 1.6 ps at SS, on
+their arcs from ``reg_rst_n``). The chip should allow 10 ps of setup on those
+three outputs and 2 ps of hold on those two, or time them flat from
+``stixel.v`` and ``stixel.spef``.
 
 Both resets are synchronous and active low. Each one also gates its domain's
 ready outputs within the cycle, so the views carry combinational arcs from

@@ -249,9 +249,9 @@ only where the run measured them.
      - as run 011
      - 7,189
      - 51,440
-   * - :doc:`015_view_output_load`
-     - e32c562 (database of run 011)
-     - hand-off views again, without the output load
+   * - :doc:`015_views_load_early`
+     - e32c562 and 04e22cf (database of run 011)
+     - hand-off views again, without the output load, then with early views
      - as run 011
      - as run 011
      - as run 011

@@ -1,11 +1,12 @@
-Hand-off views without the output load
-======================================
+Hand-off views: output load and early views
+===========================================
 
 Run 012's views were 4.5 to 36 ps pessimistic on setup and 6.6 to 62 ps
 optimistic on hold at the outputs at SS (``make view-timing``). This run
 found the main cause, changed ``flow/views.tcl`` (commit e32c562), and
 wrote the views of run 011's final database again with ``make views
-view-timing`` (3 min 10 s). Nothing before the views changed, so run 011's
+view-timing`` (3 min 10 s), and then again with early views (3 min 27 s,
+commit 04e22cf). Nothing before the views changed, so run 011's
 sign-off stands.
 
 Cause
@@ -60,19 +61,48 @@ cell pin's capacitance range, which the kit's Liberty gives at about 73% of
 the nominal value, and so reaches the flop sooner. On ``res_tvalid`` at SS
 the clock arrives at its flop at 507.6 ps in the late analysis and 488.8 ps
 in the early one, and the output reaches the pin at 751.1 and 702.6 ps (the
-early path on the falling edge). The integration notes keep asking the chip
-to time hold at the outputs flat, or to keep the margin in their table.
+early path on the falling edge).
 
-``scripts/check_views.py`` passed on the new views (ports, corner order of
-158 and 144 delay tables, keep-out open on M1 to M5). The clock tree paths
-in the views, and so the insertion delays in the integration notes, are the
-same as run 012's.
+Early views
+-----------
+
+``make views`` now also writes ``stixel_MODE_CORNER_early.lib``. Its model
+session reads Liberty copies under ``build/`` whose nominal rise and fall
+capacitances are the lower ends of the ranges (``early_view`` in
+``flow/corner.tcl``, which stops if any range does not follow its nominal
+value), so the late analysis that ``write_timing_model`` characterizes
+times the early paths. ``make view-timing`` reads the pair with
+``read_liberty -max`` and ``-min``.
+
+The first early views fixed the outputs but made input hold optimistic by up
+to 25.5 ps at SS: their hold arcs came from a clock tree timed with the early
+capacitances as well, where the block's own hold check pairs early data with
+a late clock. ``scripts/merge_view_checks.py`` therefore copies every setup
+and hold arc (726 in ``func``, 722 in ``shift``) from the nominal view into
+the early one, and stops when the two views' sets of check arcs differ (as
+it did on a nominal view with one hold arc renamed). ``check_views.py`` now
+also requires every delay table of an early view to be at or below the
+nominal one; 468 of 474 ``func`` tables are below.
+
+=======  ====================  ====================  ====================
+Corner   Output hold, late     Output hold, with     Input hold, with
+         view only (ps)        early view (ps)       early view (ps)
+=======  ====================  ====================  ====================
+SS       +1.1 to +34.2         -6.6 to +2.0          -0.0 to 0.0
+TT       +0.2 to +22.6         -8.3 to +0.8          -0.0 to 0.0
+FF       +0.1 to +16.6         -10.3 to +0.3         -0.0 to 0.0
+=======  ====================  ====================  ====================
+
+The outputs left optimistic on hold are ``axil_rvalid`` and ``axil_bvalid``
+(2.0 and 1.6 ps at SS), on their combinational arcs from ``reg_rst_n``. The
+most pessimistic are ``res_tvalid`` and ``res_tlast``, with their long port
+wires. Setup through the pair is as in the table above. ``check_views.py``
+passed on the final views, and the integration notes now describe the pair.
 
 Not done
 --------
 
-- No early (hold) view was written. It would need the model written from an
-  analysis with the cells' minimum pin capacitances as the late values,
-  which ``write_timing_model`` has no option for.
+- The early views were read into a parent of one instance, as the late ones
+  were, not into a chip. Only the ``func`` views were timed there.
 - The scratch sessions (zeroed output capacitances, the path reports) are
   not committed.

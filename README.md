@@ -97,15 +97,16 @@ and its sign-off, recorded in `runs/`, unless the row names another run.
   block's M6 and M7 wires cross the keep-out and every layer is obstructed
   around it, so the monitor has no way out through the block. The
   specification reserves no tracks for its connections.
-- The Liberty views (run 015) are optimistic on hold at the outputs, since
-  each arc has one delay table from the late analysis: by up to 34.2 ps at
-  SS and 16.6 ps at FF against the routed block under the same constraints
-  (`make view-timing`). Setup at the outputs is within 0.7 ps but on
-  `res_tdata[16]`, `res_tvalid` and `res_tlast`, whose 10 fF of port wire
-  the view gives without its resistance (5.9 ps optimistic at SS, 9.8 ps at
-  FF), and the inputs agree within 0.7 ps. The integration notes ask the
-  chip to time hold at the block's outputs flat. The views were read into
-  a parent of one instance, not into a chip.
+- The timing views (run 015) come in pairs, a nominal view for max delays
+  and an early one for min delays, because the kit's early analysis takes
+  smaller pin capacitances than its late one. Through the pair, against
+  the routed block under the same constraints (`make view-timing`), inputs
+  agree within 0.7 ps, output setup is within 0.7 ps but on
+  `res_tdata[16]`, `res_tvalid` and `res_tlast` (up to 5.9 ps optimistic at
+  SS and 9.8 ps at FF, since the view gives their 10 fF of port wire
+  without its resistance), and output hold is optimistic only on
+  `axil_rvalid` and `axil_bvalid` (2.0 and 1.6 ps at SS). The views were
+  read into a parent of one instance, not into a chip.
 - The ECO stage routes its changed nets in a session of their own with
   every other wire copied into special wiring (`flow/eco_route.tcl`), and
   merges the result back (`flow/eco_merge.tcl`). The router does not check
@@ -185,12 +186,13 @@ rounds, 3 minutes for the finishing stage, and 16 minutes for sign-off.
 
 `make views` writes the hand-off views of the final database to
 `build/views/`: GDS, abstract (LEF), netlist, SPEF, and a Liberty timing
-view with the resolved SDC for each mode at SS, TT and FF, each written by
-a session that loads one corner only. `scripts/check_views.py` then checks
-that every port is in the abstract and the views, that every delay grows
-from FF to TT to SS, and that the abstract leaves the keep-out open on the
+view, an early view for min delays and the resolved SDC for each mode at
+SS, TT and FF, each written by a session that loads one corner only.
+`scripts/check_views.py` then checks that every port is in the abstract
+and the views, that every delay grows from FF to TT to SS and is no later
+in the early view, and that the abstract leaves the keep-out open on the
 layers that the block blocks over it. `make view-timing` reads each
-functional view into a parent of one instance and compares its port slacks
+functional pair into a parent of one instance and compares its port slacks
 with the routed block's. The integration notes in `doc/integration.rst`
 describe the views and what the chip must give the block.
 
