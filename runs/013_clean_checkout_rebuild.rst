@@ -35,7 +35,9 @@ Setup at the finishing stage, SS    +30.4 ps          +18.9 ps
 Runs 010 and 011 repeated each other exactly in one folder. A run in
 another folder is therefore not an exact repeat, although it is an equally
 valid run of the same flow. The cause of the 3-byte difference was not
-traced. The route stage took 822 s longer, with more markers left after
+traced. (Run 016 traced it later: the bytes are the orientation of one cell
+that ``optimize_mirroring`` flips in some runs of the tree stage and not in
+others, in any folder.) The route stage took 822 s longer, with more markers left after
 the router's second and third passes.
 
 Sign-off

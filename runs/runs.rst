@@ -259,3 +259,13 @@ only where the run measured them.
      - as run 011
      - 7,189
      - 51,440
+   * - :doc:`016_cts_repeatability`
+     - 3e60621 (flow of eb1d7ce), scratch clones
+     - clock tree stage four times, global route twice
+     - not measured
+     - not measured
+     - not measured
+     - 0 (global route)
+     - not run
+     - as run 011
+     - as run 011

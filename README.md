@@ -14,10 +14,12 @@ OpenROAD stages.
 
 `signoff run signoff/stixel.toml` gives **SIGNOFF PASS** on run 011, which
 `make signoff` built from an empty build folder with the flow of commit
-eb1d7ce, which is the flow at the head of the repository: all 29 checks
-pass in both modes. Run 013 rebuilt the same flow from a clean clone in
-another folder and also gave SIGNOFF PASS, with the worst setup at SS
-+21.0 ps instead of +33.5 ps, since the two runs parted at global route.
+eb1d7ce, whose stages are those at the head of the repository: all 29
+checks pass in both modes. Run 013 rebuilt the same flow from a clean clone
+and also gave SIGNOFF PASS, with the worst setup at SS +21.0 ps instead of
++33.5 ps. The clock tree stage is not repeatable from run to run: in some
+runs `optimize_mirroring` flips one cell, and the route follows from that
+(run 016).
 The block is not signed off as a whole, because the per-layer RC fit, one
 of the two flow deliverables, misses both of its targets. It stands in
 `signoff/pending` (`rc_fit`) with its best figures and their causes.
