@@ -32,7 +32,7 @@ Run 013, clean clone in another folder   FN (outcome B)
 Clone of the same path length, 1st run   FN (B)
 Clone of another length                  N (A)
 Clone of the same path length, 2nd run   N (A)
-Clone of another length, 2nd run (*)    N (A)
+Clone of another length, 2nd run (*)     N (A)
 =======================================  ==========================
 
 (*) with the database also saved just before ``optimize_mirroring``.
