@@ -388,9 +388,10 @@ set_dont_use $hold_cells
 read_mode func
 
 # Legal placement
+# No optimize_mirroring here: after the tree it mirrored one cell in some runs and not in
+# others, from the same database, and global route then took a different route each way.
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_keepout
 
