@@ -269,3 +269,13 @@ only where the run measured them.
      - not run
      - as run 011
      - as run 011
+   * - :doc:`017_head_flow_no_mirroring`
+     - cf48809 (RTL of 0d9a90c)
+     - ECO (two rounds), GDS, sign-off, views
+     - +30.7 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 (sign-off routing, DRC, LVS)
+     - 7,173
+     - 51,279

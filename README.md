@@ -14,13 +14,14 @@ OpenROAD stages.
 
 `signoff run signoff/stixel.toml` gives **SIGNOFF PASS** on run 011, which
 `make signoff` built from an empty build folder with the flow of commit
-eb1d7ce, whose stages are those at the head of the repository: all 29
-checks pass in both modes. Run 013 rebuilt the same flow from a clean clone
+eb1d7ce: all 29 checks pass in both modes. Run 013 rebuilt the same flow from a clean clone
 and also gave SIGNOFF PASS, with the worst setup at SS +21.0 ps instead of
-+33.5 ps. The clock tree stage is not repeatable from run to run: in some
-runs `optimize_mirroring` flips one cell, and the route follows from that
-(run 016).
-The block is not signed off as a whole, because the per-layer RC fit, one
++33.5 ps. The clock tree stage was not repeatable from run to run: in some
+runs `optimize_mirroring` flipped one cell, and the route followed from that
+(run 016). The head flow (commit cf48809) leaves it out of that stage, and
+run 017 gave SIGNOFF PASS on it with 29 checks (setup +30.7 ps, hold
++4.7 ps, 72.7 mW, 51,279 cells). The table below still gives run 011's
+figures. The block is not signed off as a whole, because the per-layer RC fit, one
 of the two flow deliverables, misses both of its targets. It stands in
 `signoff/pending` (`rc_fit`) with its best figures and their causes.
 
