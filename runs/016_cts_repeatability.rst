@@ -62,9 +62,8 @@ for the flow and names run 013 as an equally valid result of it.
 Not done
 --------
 
-- The stage was not changed. Leaving out ``optimize_mirroring`` after the
-  tree, or running it in a session of its own, would change the route and
-  need a new run to sign-off, and it is not known whether that removes
-  every source of this kind.
+- The stage was not changed in this run. Commit cf48809 later left out
+  ``optimize_mirroring`` after the tree, and run 017 took that flow to
+  sign-off. Whether that removes every source of this kind is not known.
 - How often each outcome comes was not measured beyond these six runs.
 - The scratch clones and scripts are not committed.
