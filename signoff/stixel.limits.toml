@@ -103,3 +103,10 @@ max = 80000
 [[goal]]
 figure = "bench_traceback_step_cycles"
 max = 4
+
+# Outline, fixed at RTL freeze: a 291.816 x 234.360 um die around a
+# 287.496 x 230.040 um core, 1.25:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 68380
+max = 68400
