@@ -32,16 +32,17 @@ foreach inst [$block getInsts] {
 write_slack $reports/synth_timing.rpt
 
 # Outline
-# The core holds macros and synthesized cells at 53%, 1.25 wide to 1 tall.
-set utilization 0.53
-set aspect 1.25
-set row_height 0.27
-set core_area [expr { ($macro_area + $cell_area) / $utilization }]
-set core_height [expr { 2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height)) }]
-set core_width [expr { 0.216 * round($core_height * $aspect / 0.216) }]
+# The outline was fixed at RTL freeze from the first synthesis: macros and cells at 53% of
+# the core, 1.25 wide to 1 tall, rounded to rows and the M1 pitch. The stage builds it from these
+# fixed sizes, so that a later synthesis cannot move it. The floorplan check judges the
+# utilization that the current netlist gives it.
+set core_width 287.496
+set core_height 230.040
 set margin 2.16
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
+puts [format "outline: core %.3f x %.3f um, macros and cells at %.2f%% of it" $core_width \
+  $core_height [expr { 100.0 * ($macro_area + $cell_area) / ($core_width * $core_height) }]]
 set site [[[ord::get_db] findMaster $tech_tap_cell] getSite]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
