@@ -71,6 +71,27 @@ endef
 
 COMMON_TCL := flow/common.tcl $(TECH_TCL) $(SDC_FILE)
 
+# Timing of a stage's database, one corner a session as sign-off times it. The stages from the
+# tree on repair in two-corner sessions, where the FF view of the register clock takes the SS
+# delays up to its gate. Arguments: the database, the wires (placement, global_routing or a
+# SPEF) and the report's name.
+STAGE_TIMING := flow/stage_timing.tcl flow/corner.tcl
+
+define stage_timing
+	@rm -f $(FLOW_BUILD)/reports/$(3)_timing.rpt
+	@pids=""; for corner in SS FF; do \
+	  $(STAGE_ENV) TIMING_DB=$(abspath $(1)) TIMING_WIRES=$(2) TIMING_CORNER=$$corner \
+	    TIMING_REPORT=$(abspath $(FLOW_BUILD))/reports/$(3)_timing_$$corner.rpt \
+	    openroad -no_init -exit -threads 4 -log $(FLOW_BUILD)/logs/$(3)_timing_$$corner.log \
+	    flow/stage_timing.tcl > $(FLOW_BUILD)/logs/$(3)_timing_$$corner.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 5 $(FLOW_BUILD)/logs/$(3)_timing_*.out; exit 1; fi
+	cat $(FLOW_BUILD)/reports/$(3)_timing_SS.rpt $(FLOW_BUILD)/reports/$(3)_timing_FF.rpt \
+	  > $(FLOW_BUILD)/reports/$(3)_timing.rpt
+	@cat $(FLOW_BUILD)/reports/$(3)_timing.rpt
+endef
+
 $(FLOW_BUILD)/stamps/floorplan: $(NETLIST) FORCE
 	$(call stamp,flow/floorplan.tcl $(COMMON_TCL) $(NETLIST))
 
@@ -99,19 +120,22 @@ $(RESULTS)/5_place.odb: $(FLOW_BUILD)/stamps/place
 	$(call run_stage,place)
 
 $(FLOW_BUILD)/stamps/cts: $(RESULTS)/5_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/layer_rc.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/cts.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(RESULTS)/5_2_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call run_stage,cts)
+	$(call stage_timing,$@,placement,cts)
 
 $(FLOW_BUILD)/stamps/route: $(RESULTS)/5_2_cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/layer_rc.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/route.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(RESULTS)/5_3_grt.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route,ROUTE_STOP=global)
+	$(call stage_timing,$@,global_routing,grt)
 
 $(RESULTS)/5_4_route.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route)
+	$(call stage_timing,$(RESULTS)/5_3_grt.odb,global_routing,grt)
 
 # An ECO round: one corner a session, SS and then FF on the SS session's result, both on
 # the SPEF of a session that only extracts the round's input. The nets that either session
@@ -132,7 +156,7 @@ endef
 
 # Two rounds. A net that a session makes has no parasitics in that session, so the first
 # round's new clock buffers and hold buffers are timed on extracted wires only in the second.
-ECO_TCL := flow/eco.tcl flow/extract.tcl flow/net_names.tcl flow/eco_route.tcl \
+ECO_TCL := flow/eco.tcl flow/corner.tcl flow/extract.tcl flow/net_names.tcl flow/eco_route.tcl \
   flow/eco_merge.tcl flow/def_routes.tcl flow/wire_shapes.tcl $(COMMON_TCL)
 
 $(FLOW_BUILD)/stamps/eco_1: $(RESULTS)/5_4_route.odb FORCE
@@ -148,10 +172,11 @@ $(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
 	$(call eco_round,5_5_eco_1.odb,eco_2,5_5_eco.odb)
 
 $(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/net_names.tcl $(COMMON_TCL) $<)
+	$(call stamp,flow/finish.tcl flow/net_names.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(FLOW_BUILD)/stamps/finish
 	$(call run_stage,finish)
+	$(call stage_timing,$(RESULTS)/6_final.odb,$(abspath $(RESULTS))/6_final.spef,finish)
 
 .PHONY: floorplan pdn scan place cts route eco finish gds ci-flow
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -198,8 +223,8 @@ signoff-early: $(RESULTS)/5_1_global.odb
 
 ci: test-model signoff-function ci-flow signoff-early
 
-# Layout picture for the README, made from the placement stage's image
-runs/layout.png: $(FLOW_BUILD)/reports/place.png
+# Layout picture for the README, made from the finishing stage's image of the routed block
+runs/layout.png: $(FLOW_BUILD)/reports/final.png
 	convert $< -resize 560x -colors 64 -strip $@
 
 # Design-for-test checks
@@ -246,6 +271,8 @@ rc-check:
 	  else tail -n 5 $(RC_DIR)/check_estimated.log; fi; exit $$status
 
 # rc-paths compares the stages of the endpoints that rc-check found furthest apart
+RC_PATH_COUNT ?= 60
+rc-paths: RC_ENV += RC_PATH_COUNT=$(RC_PATH_COUNT)
 rc-paths:
 	@rm -f $(RC_DIR)/path_points.txt $(RC_DIR)/rc_paths.rpt
 	@$(RC_ENV) RC_VIEW=extracted $(RC_OPENROAD) -log $(RC_DIR)/paths_extracted.log \
@@ -266,6 +293,26 @@ rc-neighbours:
 
 margins:
 	python3 scripts/stage_margins.py $(FLOW_BUILD)/reports
+
+# Hand-off tables for doc/, from this build folder
+# RUN names the run that made the build. CORRELATION_OPTIONS takes --no-paths where rc-paths
+# did not run, and MARGIN_OPTIONS --stage-run STAGE=RUN for each report that a seeded build
+# holds from an earlier run. A table is replaced only when its generator succeeds.
+RUN ?=
+CORRELATION_OPTIONS ?=
+MARGIN_OPTIONS ?=
+
+.PHONY: handoff-tables
+handoff-tables:
+	@test -n "$(RUN)" || { echo "handoff-tables: name the run, as in RUN=018"; exit 1; }
+	python3 scripts/write_correlation_table.py $(BUILD) $(RUN) $(CORRELATION_OPTIONS) \
+	  > doc/correlation.rst.new && mv doc/correlation.rst.new doc/correlation.rst || \
+	  { rm -f doc/correlation.rst.new; exit 1; }
+	python3 scripts/write_margin_table.py $(BUILD) $(RUN) $(MARGIN_OPTIONS) \
+	  > doc/margins.rst.new && mv doc/margins.rst.new doc/margins.rst || \
+	  { rm -f doc/margins.rst.new; exit 1; }
+	python3 -m docutils --halt=warning doc/correlation.rst /dev/null
+	python3 -m docutils --halt=warning doc/margins.rst /dev/null
 
 # Hold cells of the final database, each timed at SS and FF with and without its own delay
 .PHONY: hold-cells
@@ -343,7 +390,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/stixel
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	for step in signoff-full views check-scan check-xprop check-final shift-ir rc-fit rc-check margins; do \
+	for step in signoff-full stage-signoff views view-timing check-scan check-xprop check-final \
+	  shift-ir rc-fit rc-check rc-paths margins; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \
@@ -352,6 +400,12 @@ signoff: $(RESULTS)/6_final.gds
 .PHONY: signoff-full check-final
 signoff-full: $(RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+
+# The finishing stage's one-corner timing against sign-off's on the same database
+.PHONY: stage-signoff
+stage-signoff:
+	python3 scripts/compare_stage_signoff.py $(FLOW_BUILD)/reports/finish_timing.rpt \
+	  $(SIGNOFF_OUT)/report.json
 
 check-final: $(RESULTS)/6_final.odb
 	REQUIRE_SCAN=1 FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TECH_TCL=$(TECH_TCL) \

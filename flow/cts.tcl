@@ -403,6 +403,6 @@ write_stage $::env(RESULTS)/5_2_cts.odb
 # Reports
 estimate_parasitics -placement
 report_cells $reports/cts_cells.rpt
-write_mode_slack $reports/cts_timing.rpt
+write_mode_slack $reports/cts_repair_timing.rpt
 report_checks -path_delay max -group_path_count 12 -fields {slew cap fanout} \
   -format full_clock_expanded -digits 1 > $reports/cts_paths.rpt

@@ -46,16 +46,8 @@ foreach corner {SS FF} {
 }
 read_mode func
 report_cells $reports/finish_cells.rpt
-write_mode_slack $reports/finish_timing.rpt
 report_checks -path_delay max -group_path_count 12 -fields {slew cap fanout} \
-  -format full_clock_expanded -digits 1 > $reports/finish_paths.rpt
-report_checks -path_delay max -group_path_count 40 -format end >> $reports/finish_timing.rpt
-foreach mode {func shift} {
-  read_mode $mode
-  report_checks -path_delay min -group_path_count 20 -format end -scenes FF \
-    > $reports/finish_hold_$mode.rpt
-}
-read_mode func
+  -format full_clock_expanded -digits 1 -scenes SS > $reports/finish_paths.rpt
 write_clock_report $reports/finish_clock.rpt
 
 # GDS
@@ -74,3 +66,7 @@ exec env GDS_ALLOW_EMPTY=fakeram.* klayout -zz -rd design_name=stixel \
   -rd out_file=$results/6_final.partial.gds -rd tech_file=$klayout/stixel.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >& $::env(FLOW_BUILD)/logs/gds.log
 file rename -force $results/6_final.partial.gds $results/6_final.gds
+
+# Picture of the routed block
+save_image -resolution 0.25 -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} $reports/final.png

@@ -72,10 +72,10 @@ reroute_moved
 
 # Timing at global route
 report_cells $reports/grt_cells.rpt
-write_mode_slack $reports/grt_timing.rpt
+write_mode_slack $reports/grt_repair_timing.rpt
 report_checks -path_delay max -group_path_count 12 -fields {slew cap fanout} \
   -format full_clock_expanded -digits 1 > $reports/grt_paths.rpt
-report_checks -path_delay max -group_path_count 40 -format end >> $reports/grt_timing.rpt
+report_checks -path_delay max -group_path_count 40 -format end >> $reports/grt_repair_timing.rpt
 write_clock_report $reports/grt_clock.rpt
 
 check_placement -verbose
