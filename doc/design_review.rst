@@ -5,19 +5,26 @@ The architecture plan was reviewed before design work by reviewers who had no
 part in it and worked only from the requirements and the plan. A second set
 of cases was later found by reading the plan against the requirements. Every
 finding below has been answered in the Stixel engine specification, and the
-last column names the bench run, assertion or sign-off check that shows the
+fifth column names the bench run, assertion or sign-off check that shows the
 answer holds. Bench runs are named by their plusargs (see the testbench
 README).
 
+Every serious finding is also planted back into the RTL as a fault of
+sign-off's ``faults`` check, with its patch under ``tests/faults``. The check
+passes only if the named bench run fails with the fault in place. The last
+column names the fault and the runs that failed with it in the faults run,
+and says which part of a finding is not planted.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 27 20
+   :widths: 5 32 8 21 16 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Planted fault
    * - R1
      - The pass over column ``u`` took the foot bin, the sum below the foot and
        the penalty table of column ``u + 1``, because the input pipeline had
@@ -28,6 +35,8 @@ README).
        parity, and the pass loads its entry at its start.
      - ``+test=gaps +seed=1``: feet and foot disparities that jump from
        column to column, checked word for word against the model
+     - ``r1_pass_takes_next_column``, which every run catches by its result
+       words
    * - R2
      - Column 0 was voted with the previous frame's configuration, because its
        tolerances were derived before the configuration copy was taken.
@@ -36,6 +45,12 @@ README).
        to the register defaults.
      - ``+test=config``: registers rewritten between frames, in mid-frame and
        during a trace-back
+     - ``r2_config_copy_after_column0``, caught by ``+test=config`` alone.
+       The run holds a frame's first beat back until the writes after its
+       column 0 foot word have ended, so a late copy takes them in and
+       columns 1 to 479 go wrong. Column 0 voted with the previous frame's
+       configuration alone would leave every result word of that frame
+       unchanged (reference model).
    * - R3
      - After a core reset in mid-frame, or a lost or extra foot word, foot
        words stayed paired with the wrong columns for good.
@@ -45,6 +60,10 @@ README).
        the event.
      - ``+test=framing`` and ``+test=resets``, each followed by a checked
        frame and a read of ``RESYNC_COUNT``
+     - ``r3_foot_column_unchecked``, caught by ``+test=framing`` (prefix SRAM
+       assertion) and ``+test=resync``, and ``r3_reset_without_resync``,
+       caught by ``+test=resets`` (the reader's assertion on mismatch
+       spacing), ``+test=registers`` and ``+test=resync``
    * - R4
      - With ``reg_phase`` sampled by a flop ahead of the gate, ``reg_clk`` rose
        one core cycle after the ECU's register edge and broke both AXI4-Lite
@@ -55,6 +74,9 @@ README).
      - Assertion in ``stx_reg_clock``, a bench master on its own register
        clock from the same phase, and the clock-gating check in sign-off's
        timing
+     - ``r4_reg_phase_through_flop``, which fails the assertion in every
+       run. The timing half is not planted in RTL. It is covered by
+       sign-off's clock-gating check from ``reg_phase``.
    * - R5
      - Invalid pixels voted. With ``D = 0`` every invalid pixel voted 8, so an
        all-invalid column put its top at bin 255.
@@ -62,7 +84,12 @@ README).
      - A pixel with ``d = 0`` votes 0, and so does every pixel of a column with
        ``D = 0``.
      - ``+test=gaps +seed=2``: mostly invalid pixels and columns with
-       ``D = 0``, and ``+test=registers``: an all-invalid frame
+       ``D = 0``
+     - ``r5_invalid_pixels_vote``, caught by both ``+test=gaps`` runs,
+       ``+test=framing`` and ``+test=config``. The all-invalid frame of
+       ``+test=registers`` does not catch it, because that frame has no
+       column with ``D = 0`` and the default tolerances never reach the foot
+       disparity, so an invalid pixel votes 0 there even with the fault.
    * - R6
      - A reset asserted in a cycle with valid and ready high still let the
        transfer through, and a half-period reset budget left no time to gate
@@ -72,6 +99,11 @@ README).
        has a 400 ps budget beside the ready pins on the west edge, and
        ``reg_rst_n`` 800 ps.
      - ``+test=resets``, and sign-off's timing of the reset-to-ready paths
+     - ``r6_core_ready_without_raw_reset`` and
+       ``r6_register_ready_without_raw_reset``, both caught by
+       ``+test=resets``. The budget half is not planted in RTL. Sign-off's
+       timing holds ``rst_n`` to 400 ps and ``reg_rst_n`` to 800 ps on the
+       reset-to-ready paths.
    * - R7
      - The first pass of a frame started while the bin accumulator was still
        writing the last prefix words into the same single-port SRAM.
@@ -79,6 +111,7 @@ README).
      - An input has ended when its last prefix word is written.
      - Assertion in ``stixel`` that no prefix SRAM is read and written in one
        cycle, on every run
+     - not planted (minor)
    * - R8
      - With many equal least costs in column 479, the start of the trace-back
        was left to the comparator tree.
@@ -86,12 +119,14 @@ README).
      - Ties for the least cost go to the lowest bin.
      - ``+test=registers``: all-invalid frame, and ``+test=gaps +seed=2``:
        a frame of exact ties
+     - not planted (minor)
    * - R9
      - A foot at bin 0 had no prefix value below it.
      - minor
      - The sum below the foot is the running sum before bin ``f`` is added,
        0 for ``f = 0``.
      - ``+test=gaps +seed=1``: feet at bins 0 and 255
+     - not planted (minor)
    * - R10
      - The pointer rows fit the outline only if the cells reach about 5,400
        um2. At 0.108 um2 a cell the core is about 285 um wide, and the east
@@ -100,6 +135,7 @@ README).
      - The west strip takes the width that the SRAM columns leave, at least
        40 um, checked when the outline is fixed.
      - The floorplan check on the placed design
+     - not planted (minor)
    * - C1
      - A core reset after frame ``N``'s column 0 foot word but before its
        first beat made the reader drop words 1 to 479 of frame ``N`` and pair
@@ -109,6 +145,10 @@ README).
        beat carries it in ``disp_tuser[7:1]``. While resynchronizing, the older
        side is dropped until the numbers agree.
      - ``+test=resets``: reset between a column 0 foot word and its first beat
+     - ``c1_frame_numbers_ignored``, caught by ``+test=resets``,
+       ``+test=framing`` and ``+test=resync``. In the resets run the sources
+       carry on with the reset frame, so its first beat meets the next
+       frame's foot word.
    * - C2
      - The next frame's column 0 foot word was accepted during the last pass
        of a frame, so the configuration copy changed under column 479.
@@ -116,12 +156,16 @@ README).
      - After the foot word of column 479, ``foot_ready`` stays low until the
        frame's trace-back has ended.
      - ``+test=config``: register write during the last pass and trace-back
+     - ``c2_foot_taken_in_last_pass``, which every run catches by the check
+       on ``foot_ready`` after the column 479 foot word
    * - C3
      - A transfer in the first cycle after a core reset was accepted by the
        skid buffer and then cleared by the registered reset.
      - serious
      - Each core ready output is also gated by the registered reset copy.
      - ``+test=resets``: transfer offered in the first cycle after reset
+     - ``c3_ready_without_reset_copy``, which every run catches by the check
+       on the ready outputs after ``rst_n``
    * - C4
      - A frame cut short left the next frame waiting for a trace-back that
        never comes, or let column 0 write a prefix SRAM that a pass was
@@ -131,6 +175,9 @@ README).
        new frame is accepted only when the core is idle.
      - ``+test=resync``: frame cut in mid-column and at a column boundary,
        each followed at once by a new one
+     - ``c4_pass_survives_mismatch``, caught by ``+test=resync`` (the second
+       beat of the frame after the cut in column 40 comes 84 cycles late) and
+       ``+test=framing`` (result words)
    * - C5
      - A mismatch strobe one core cycle long was missed by the register
        clock in one of the two phases.
@@ -139,3 +186,6 @@ README).
        long.
      - ``+test=framing``: ``RESYNC_COUNT`` read after each mismatch, and
        ``+test=gaps +seed=2``: the other ``reg_phase`` alignment
+     - ``c5_one_cycle_mismatch_event``, caught by ``+test=framing``,
+       ``+test=registers`` and ``+test=resync``. ``+test=gaps +seed=2`` has no
+       mismatch, so it shows only the frame event in the other phase.

@@ -1172,8 +1172,10 @@ module stixel_tb;
 
   // Core and register resets
   task automatic test_resets();
-    int aw_reference, w_reference, b_reference, aw_latency, w_latency, b_latency, start;
+    int aw_reference, w_reference, b_reference, aw_latency, w_latency, b_latency, start, number;
     logic [31:0] data;
+    foot_plan_t foot;
+    beat_plan_t beat;
     watchdog_cycles = 450_000;
 
     // Normal write timing, for comparison after the register reset
@@ -1247,9 +1249,18 @@ module stixel_tb;
     // rst_n after the column 0 foot word and before the first beat
     beat_release_cycle = NEVER;
     start = foot_start_accepts;
-    send_frame(CASE_RESET_REGS, 1'b0, 1'b0, 1'b1);
+    number = take_number();
+    foot = foot_frame(-1, CASE_RESET_REGS, number);
+    beat = beat_frame(-1, CASE_RESET_REGS, number);
+    beat.gated = 1'b1;
+    send_plans(foot, beat);
     while (foot_start_accepts == start) @(posedge clk);
     core_reset(4);
+
+    // The sources carry on with that frame, so its first beat meets the next frame's foot word
+    foot.drop_column = 0;
+    beat.gated = 1'b0;
+    send_plans(foot, beat);
     configure(CASE_RESET_AFTER);
     check_all_registers();
     send_frame(CASE_RESET_AFTER);
@@ -1468,7 +1479,8 @@ module stixel_tb;
 
     // During the trace-back, for the frame that waits behind it
     start = foot_start_accepts;
-    send_frame(CASE_CONFIG_TRACE);
+    beat_release_cycle = NEVER;
+    send_frame(CASE_CONFIG_TRACE, 1'b1, 1'b0, 1'b1);
     while (!(frames_completed == 0 && result_index >= 40)) @(posedge clk);
     note("configuration written during the trace-back");
     configure(CASE_CONFIG_TRACE);
@@ -1480,6 +1492,9 @@ module stixel_tb;
     reg_write(ADDR_TOL, 32'h0000_0000);
     reg_write(ADDR_DCOST, 32'h0000_000F);
     reg_write(ADDR_PEN, 32'h0000_00FF);
+
+    // The frame's first beat waits for these writes, so a copy taken later than its foot word sees them
+    beat_release_cycle = cycle + 1;
 
     // Just before the column 0 foot word of the next frame
     foot_release_cycle = NEVER;
