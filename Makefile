@@ -281,6 +281,33 @@ rc-paths:
 	  scripts/compare_rc_paths.tcl > /dev/null || { tail -n 5 $(RC_DIR)/paths_estimated.log; exit 1; }
 	@cat $(RC_DIR)/rc_paths.rpt
 
+# net-detours compares the clock-gate enable nets' routed length with their Steiner length, and
+# the stages of nets of 16 sinks or more extracted and estimated, on DETOUR_DB and DETOUR_SPEF.
+# With DETOUR_VIEW=guides it measures the enable nets' route guides of a global-route database.
+DETOUR_DIR := $(BUILD)/detours
+DETOUR_DB ?= $(RESULTS)/6_final.odb
+DETOUR_SPEF ?= $(RESULTS)/6_final.spef
+DETOUR_VIEW ?= routed
+DETOUR_ENV := $(STAGE_ENV) DETOUR_DIR=$(abspath $(DETOUR_DIR)) DETOUR_DB=$(abspath $(DETOUR_DB)) \
+  DETOUR_SPEF=$(abspath $(DETOUR_SPEF))
+
+.PHONY: net-detours
+net-detours:
+	@mkdir -p $(DETOUR_DIR)
+	@rm -f $(DETOUR_DIR)/enable_nets.txt $(DETOUR_DIR)/stages.txt $(DETOUR_DIR)/net_detours.rpt \
+	  $(DETOUR_DIR)/net_guides.rpt
+	@case "$(DETOUR_VIEW)" in \
+	  routed) views="extracted estimated"; report=net_detours.rpt;; \
+	  guides) views=guides; report=net_guides.rpt;; \
+	  *) echo "net-detours: DETOUR_VIEW is $(DETOUR_VIEW), not routed or guides"; exit 1;; \
+	esac; \
+	for view in $$views; do \
+	  $(DETOUR_ENV) DETOUR_VIEW=$$view openroad -no_init -exit -threads 1 \
+	    -log $(DETOUR_DIR)/$$view.log scripts/net_detours.tcl > $(DETOUR_DIR)/$$view.out 2>&1 || \
+	    { tail -n 5 $(DETOUR_DIR)/$$view.out; exit 1; }; \
+	done; \
+	cat $(DETOUR_DIR)/$$report
+
 # rc-neighbours fits rc-fit's nets again with a second value per layer for wire beside another
 # net or a strap, expected from the route guides' density or read from the routed tracks
 rc-neighbours:
