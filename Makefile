@@ -227,6 +227,11 @@ ci: test-model signoff-function ci-flow signoff-early
 runs/layout.png: $(FLOW_BUILD)/reports/final.png
 	convert $< -resize 560x -colors 64 -strip $@
 
+# Proofs that the three mutants that survive the bench change no port
+.PHONY: prove-mutants
+prove-mutants:
+	tests/formal/prove_mutants.sh
+
 # Design-for-test checks
 # check-scan flushes the chains of the netlist written from DB, check-xprop looks for unknown
 # control outputs of the RTL after reset. XPROP_REPLACE names files that take the place of
