@@ -4,7 +4,10 @@ Runs
 One row per run that reached a stage. Timing is setup at SS, 0.63 V, 100 C in
 the functional view (``scan_en`` held low) with 5% OCV and 34 ps of
 uncertainty, from the flow's own reports. Hold, DRC and overflow are given
-only where the run measured them.
+only where the run measured them. Up to run 017 the reports of the tree,
+global-route and finishing stages loaded both corners in one session, whose
+FF hold figures for the register clock were too low. From run 018 on, every
+stage figure comes from sessions that load one corner, as sign-off does.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +278,36 @@ only where the run measured them.
      - +30.7 (sign-off)
      - 0
      - +4.7 (sign-off)
+     - 0
+     - 0 (sign-off routing, DRC, LVS)
+     - 7,173
+     - 51,279
+   * - :doc:`018_closing_run`
+     - 8e7e82c (RTL of 0d9a90c)
+     - clock tree (one-corner figures)
+     - +45.2
+     - 0
+     - +9.6 (FF)
+     - not run
+     - not run
+     - 7,109
+     - 50,662
+   * - :doc:`018_closing_run`
+     - 8e7e82c (RTL of 0d9a90c)
+     - global route (one-corner figures)
+     - +20.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - not run
+     - 7,168
+     - 51,230
+   * - :doc:`018_closing_run`
+     - 8e7e82c (RTL of 0d9a90c)
+     - ECO (two rounds), GDS, sign-off, from an empty build folder
+     - +30.7 (sign-off)
+     - 0
+     - +4.7 (FF, sign-off)
      - 0
      - 0 (sign-off routing, DRC, LVS)
      - 7,173
