@@ -98,10 +98,11 @@ names another run.
   record). The check holds at every stage of run 018 and at sign-off
   (+30.7 ps), where it is the worst path of the block.
 - Hold repair takes HB4xp67, the largest delay cell, for every hold cell
-  (4,025 of 51,440 cells in run 011, where `make hold-cells` found that 1,151
-  of them, each taken out alone, would leave the repair's own 10 ps margin
-  at both SS and FF). A trial with HB1xp67 alone doubled the hold cells at
-  the tree and overflowed global route's incremental reroute (run 011).
+  (3,869 of the 51,279 cells of run 018, where `make hold-cells` finds that
+  857 of them, each taken out alone, would leave the repair's own 10 ps
+  margin at both SS and FF). A trial with HB1xp67 alone doubled the hold
+  cells at the tree and overflowed global route's incremental reroute (run
+  011).
 - The abstract leaves M1 to M5 open over the monitor's keep-out, but the
   block's M6 and M7 wires cross the keep-out and every layer is obstructed
   around it, so the monitor has no way out through the block. The
@@ -172,7 +173,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's own tests, `signoff run signoff/stixel.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 the floorplan, scan and SLVT checks, and `signoff run --early` on the placed
-database. It took 713 s in a rehearsal of `.ci/run` on commit 8d9f4bd.
+database. A rehearsal of `.ci/run` on a fresh clone of commit 4a5d56e, with
+an empty HOME, passed in 827 s.
 
 `make signoff` builds the level from the checkout to GDS, runs `signoff run
 signoff/stixel.toml` in both modes, compares the finishing stage's timing with
