@@ -360,6 +360,52 @@ hold-cells:
 	done; wait
 	python3 scripts/hold_cell_summary.py $(BUILD)/hold
 
+# Clock tree of each stage in CLOCK_STAGES, at SS and FF in sessions of one corner: latency by
+# clock over the register and SRAM clock pins, skew on the worst setup and hold paths, and the
+# tree's cells. The tree stage is timed on the placement estimate, global route on its guides
+# and the final stage on its SPEF. The hold cells of the last database in HOLD_STAGES are
+# counted by the stage that added them, and the final stage's figures are compared with
+# CLOCK_SIGNOFF (left empty, no comparison). CLOCK_RESULTS names another build's results.
+CLOCK_DIR := $(BUILD)/clock_measure
+CLOCK_RESULTS ?= $(RESULTS)
+CLOCK_STAGES ?= cts grt final
+CLOCK_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+HOLD_STAGES ?= $(foreach stage,cts=5_2_cts grt=5_3_grt eco=5_5_eco final=6_final,\
+  $(subst =,=$(abspath $(CLOCK_RESULTS))/,$(stage)).odb)
+
+.PHONY: clock-measure
+clock-measure:
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/*.rpt $(CLOCK_DIR)/*.csv
+	@for stage in $(CLOCK_STAGES); do \
+	  case $$stage in \
+	    cts) db=5_2_cts.odb; wires=placement;; \
+	    grt) db=5_3_grt.odb; wires=global_routing;; \
+	    final) db=6_final.odb; wires=$(abspath $(CLOCK_RESULTS))/6_final.spef;; \
+	    *) echo "clock-measure: stage $$stage is not cts, grt or final"; exit 1;; \
+	  esac; \
+	  for corner in SS FF; do \
+	    ( SECONDS=0; $(STAGE_ENV) MEASURE_STAGE=$$stage MEASURE_CORNER=$$corner \
+	      MEASURE_DB=$(abspath $(CLOCK_RESULTS))/$$db MEASURE_WIRES=$$wires \
+	      MEASURE_REPORT=$(abspath $(CLOCK_DIR))/$${stage}_$$corner.rpt \
+	      openroad -no_init -exit -threads 1 -log $(CLOCK_DIR)/$${stage}_$$corner.log \
+	      scripts/clock_tree_measure.tcl > $(CLOCK_DIR)/$${stage}_$$corner.out 2>&1; \
+	      status=$$?; echo "$${stage}_$$corner $$SECONDS s" > $(CLOCK_DIR)/$${stage}_$$corner.time; \
+	      exit $$status ) & \
+	  done; \
+	  status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  cat $(CLOCK_DIR)/$${stage}_*.time; \
+	  if [ $$status != 0 ]; then tail -n 3 $(CLOCK_DIR)/$${stage}_*.out; exit 1; fi; \
+	done
+	@SECONDS=0; $(STAGE_ENV) MEASURE_HOLD_STAGES="$(HOLD_STAGES)" \
+	  MEASURE_REPORT=$(abspath $(CLOCK_DIR))/hold.rpt openroad -no_init -exit -threads 1 \
+	  -log $(CLOCK_DIR)/hold.log scripts/clock_tree_measure.tcl > $(CLOCK_DIR)/hold.out 2>&1; \
+	  status=$$?; echo "hold $$SECONDS s" | tee $(CLOCK_DIR)/hold.time; \
+	  if [ $$status != 0 ]; then tail -n 3 $(CLOCK_DIR)/hold.out; exit 1; fi
+	@python3 scripts/clock_tree_summary.py $(CLOCK_DIR) --stages $(CLOCK_STAGES) \
+	  $(if $(and $(filter final,$(CLOCK_STAGES)),$(CLOCK_SIGNOFF)),--signoff $(CLOCK_SIGNOFF)) \
+	  > $(CLOCK_DIR)/clock_measure.rpt; status=$$?; cat $(CLOCK_DIR)/clock_measure.rpt; exit $$status
+
 # Shift-mode IR drop
 # Sign-off judges IR drop on the functional workload only. The shift mode's drop comes from
 # the activity of a scan shift simulation on the final netlist.
