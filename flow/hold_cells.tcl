@@ -35,7 +35,7 @@ proc size_hold_cells { names hold_margin setup_margin { removal 1 } } {
   foreach name $names {
     set inst [sta::find_instance $name]
     if { $inst == "NULL" || [get_name [$inst liberty_cell]] ni $::tech_hold_cells } {
-      utl::error FLW 150 "$name is not a hold cell"
+      utl::error FLW 170 "$name is not a hold cell"
     }
     set level [[lindex [[$inst find_pin Y] vertices] 0] level]
     lappend cells [list $name $level]
@@ -139,7 +139,7 @@ proc limit_slacks { nets } {
       }
     }
     if { $found != $expected } {
-      utl::error FLW 151 "max slew and capacitance checks unread on [get_full_name $net]"
+      utl::error FLW 171 "max slew and capacitance checks unread on [get_full_name $net]"
     }
   }
   return [dict values $worst]

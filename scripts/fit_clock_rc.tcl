@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_mode func
 set_fitted_rc
 if { ![grt::have_routes] } {
-  utl::error FLW 160 "$::env(CLOCK_RC_DB) holds no global routes"
+  utl::error FLW 180 "$::env(CLOCK_RC_DB) holds no global routes"
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -42,7 +42,7 @@ foreach net [sta::find_all_clk_nets] {
   }
 }
 if { [llength $trunk] == 0 } {
-  utl::error FLW 161 "no clock nets between tree cells"
+  utl::error FLW 181 "no clock nets between tree cells"
 }
 
 proc wire_cap { net } {
@@ -90,7 +90,7 @@ proc differences { placement } {
   set values [dict create]
   dict for {key time} $::reference {
     if { ![dict exists $placement $key] } {
-      utl::error FLW 162 "no placement arrival at [lindex $key 2]"
+      utl::error FLW 182 "no placement arrival at [lindex $key 2]"
     }
     dict lappend values [lindex $key 0] [expr { $time - [dict get $placement $key] }]
   }
@@ -163,7 +163,7 @@ close $stream
 set pattern {set_wire_rc -clock -h_resistance (\S+) -v_resistance (\S+) \\\s+}
 append pattern {-h_capacitance (\S+) -v_capacitance (\S+)}
 if { ![regexp $pattern $layer_text -> h_resistance v_resistance h_capacitance v_capacitance] } {
-  utl::error FLW 165 "no clock wire values in layer_rc.tcl"
+  utl::error FLW 185 "no clock wire values in layer_rc.tcl"
 }
 set stock [list $h_resistance $v_resistance $h_capacitance $v_capacitance]
 set before [differences [arrivals]]
@@ -189,7 +189,7 @@ proc fit_directions { quantity } {
   }
   set determinant [expr { $hh * $vv - $hv * $hv }]
   if { $determinant <= 0 } {
-    utl::error FLW 163 "the $quantity fit is singular"
+    utl::error FLW 183 "the $quantity fit is singular"
   }
   list [expr { ($ht * $vv - $vt * $hv) / $determinant }] \
     [expr { ($vt * $hh - $ht * $hv) / $determinant }]
@@ -197,7 +197,7 @@ proc fit_directions { quantity } {
 set fitted [concat [fit_directions resistance] [fit_directions capacitance]]
 foreach value $fitted {
   if { $value <= 0 } {
-    utl::error FLW 164 "a fitted clock wire value is not positive ($fitted)"
+    utl::error FLW 184 "a fitted clock wire value is not positive ($fitted)"
   }
 }
 
