@@ -69,7 +69,7 @@ define run_stage
 	  tail -n 5 $(FLOW_BUILD)/logs/$(1)$(3).out; exit $$status
 endef
 
-COMMON_TCL := flow/common.tcl $(TECH_TCL) $(SDC_FILE)
+COMMON_TCL := flow/common.tcl flow/clock_rc.tcl $(TECH_TCL) $(SDC_FILE)
 
 # Timing of a stage's database, one corner a session as sign-off times it. The stages from the
 # tree on repair in two-corner sessions, where the FF view of the register clock takes the SS
@@ -120,14 +120,14 @@ $(RESULTS)/5_place.odb: $(FLOW_BUILD)/stamps/place
 	$(call run_stage,place)
 
 $(FLOW_BUILD)/stamps/cts: $(RESULTS)/5_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
+	$(call stamp,flow/cts.tcl flow/hold_cells.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(RESULTS)/5_2_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call run_stage,cts)
 	$(call stage_timing,$@,placement,cts)
 
 $(FLOW_BUILD)/stamps/route: $(RESULTS)/5_2_cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
+	$(call stamp,flow/route.tcl flow/hold_cells.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(RESULTS)/5_3_grt.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route,ROUTE_STOP=global)
@@ -469,7 +469,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/stixel
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
 	for step in signoff-full stage-signoff views view-timing check-scan check-xprop check-final \
-	  shift-ir rc-fit rc-check rc-paths margins; do \
+	  shift-ir rc-fit rc-check rc-paths margins clock-measure net-detours; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \

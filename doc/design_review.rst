@@ -189,3 +189,84 @@ and says which part of a finding is not planted.
      - ``c5_one_cycle_mismatch_event``, caught by ``+test=framing``,
        ``+test=registers`` and ``+test=resync``. ``+test=gaps +seed=2`` has no
        mismatch, so it shows only the frame event in the other phase.
+
+Review of the clock tree rebuild
+--------------------------------
+
+The request to rebuild the clock tree from a plan for release 1.1, with the
+hold repair and clock gates that follow from it, was reviewed once before
+work began, by a reviewer who had no part in it and worked from the
+requirements, the request, the tree, route and ECO stages, the constraints,
+run 018's record and clock report, and the clocking sections. The request was
+fixed as below. Release 1.1 keeps the frozen RTL, so none of these cases is a
+fault of the RTL, and none is planted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT1
+     - A target of a mean insertion no later than 472 ps lets the mean fall
+       freely, while the chip balances its registers to the block's mean, from
+       which every port budget counts. A mean of 400 ps at SS would deliver
+       inputs 72 ps late against a chip balanced to release 1.0.
+     - serious
+     - The specification gives the new means of ``clk`` and ``reg_clk`` at
+       each corner, and the release and integration notes give them as a
+       change that the chip must take up. The before figure is sign-off's
+       471.9 ps.
+     - Release notes and integration notes of release 1.1 (run 020), and
+       ``make clock-measure`` against sign-off's ``clock_arrival_*`` figures
+       on run 020
+   * - CT2
+     - Dropping the chain after the register clock gate, or feeding the gate
+       deeper in the tree, puts the two-corner sessions' error (the FF view
+       takes the SS latency up to the gate) on every ``reg_clk`` path, 145 ps
+       at a gate fed at 350 ps, so repair pads those paths.
+     - serious
+     - The gate stays fed from the root with ``reg_clk`` balanced after it.
+       The gate is not split.
+     - One-corner stage figures and sign-off hold at FF on run 020
+   * - CT3
+     - After splitting, one enable driver cannot stand beside five gates, and a
+       cloned driver moves the detour to its inputs, which a ratio on the
+       enable net alone does not see. Counting gates in the buffer area target
+       spends most of the 30% on the new gates.
+     - serious
+     - The plan says that the enable logic is not cloned. Enable nets are held
+       to 10 um and 1.3 times over Steiner. The area target counts the tree's
+       buffers, with gates apart.
+     - ``make clock-measure`` and ``make net-detours`` on run 020
+   * - CT4
+     - Hold-cell targets can be met by lowering the repair margin, which moves
+       the cells to the ECO on the routed block, and a ratio to the tree's
+       count tightens as the tree improves.
+     - serious
+     - Hold cells are counted from every stage, the ECO's included. The 10 ps
+       margin stays. Global route adds at most 60.
+     - ``make clock-measure`` (hold cells by stage) on run 020
+   * - CT5
+     - Sign-off conditions stood among the targets that three attempts may
+       leave open, so a release that misses sign-off, or one that recovers
+       nothing, could go out.
+     - serious
+     - Sign-off, the R4 check, port budgets, clock slew and the project's own
+       scripts are conditions. If both the clock power and the hold-cell
+       targets are missed, release 1.0 stays the release.
+     - Sign-off of run 020
+   * - CT6
+     - Run 018's own figures (3.54 mW, 72.70 mW) decided pass or fail by
+       noise.
+     - minor
+     - Clock power at least 10% lower, and total power below 72.70 mW.
+     - Sign-off power figures of run 020
+   * - CT7
+     - The cell area moves by more than the record check allows.
+     - minor
+     - A ``--record`` run and a confirming run are planned.
+     - Sign-off ``record`` on run 020

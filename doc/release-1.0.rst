@@ -1,11 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of the stixel engine is tag ``v1.0``. Its block was built by run
-018, ``make signoff`` from an empty build folder on commit 8e7e82c (RTL frozen
-at 0d9a90c, flow of 3c51f27). The commits between it and the tag leave the
-RTL, the constraints, the flow stages and the Makefile's stage rules as they
-were. They add the run's record and figures, the hand-off tables, these
+Release 1.0 of the stixel engine is commit 2e93c98. Its block was built by
+run 018, ``make signoff`` from an empty build folder on commit 8e7e82c (RTL
+frozen at 0d9a90c, flow of 3c51f27). The commits between it and 2e93c98 leave
+the RTL, the constraints, the flow stages and the Makefile's stage rules as
+they were. They add the run's record and figures, the hand-off tables, these
 notes, the mutant proofs with their Makefile target, and a diagnostic script
 with its own.
 

@@ -161,31 +161,31 @@ The input pipeline takes column ``u + 1`` into votes and prefix sums while the
 recursion runs the dynamic program over column ``u``, whose prefix sums are
 already stored. The trace-back runs after the last pass of the frame.
 
-==========================  ==============================================================
-Unit                        Work
-==========================  ==============================================================
-``stx_column_reader``       Skid buffers on both input links, beat, column and frame
-                            counters, framing checks and resynchronization, and the
-                            per-column handshake that waits for the foot word
-``stx_column_params``       The tolerances and the penalty table of a column
-``stx_vote_lane`` (x32)     The vote of one pixel
-``stx_bin_accumulator``     Two bin sums a beat, the prefix sums, one prefix word written a
-                            beat, and the sum below the foot
-``stx_data_cost``           The data cost of two candidate tops a cycle, from the prefix
-                            words of the column in bin order
-``stx_recursion``           Pass control, the band window over the previous costs,
-                            normalization, cost writes and the least cost of the column
-``stx_recursion_lane`` (x2) One bin: 2B + 1 sums of cost and penalty, their minimum with
-                            its index, the data cost added and the back-pointer
-``stx_pointer_store``       Ten pointer SRAMs as five bit-planes of two groups, the staging
-                            register of each plane and the trace-back read multiplexers
-``stx_traceback``           The pointer walk and the result stream
-``stx_regs``                AXI4-Lite slave, configuration, status and counters
-``stx_reg_clock``           The register clock gate
-``stx_clock_gate``          Wrapper of the kit's clock-gate cell
-``stx_sram_256x256``        Wrapper of ``fakeram7_256x256``
-``stx_sram_128x64``         Wrapper of ``fakeram7_128x64``
-==========================  ==============================================================
+============================  ==============================================================
+Unit                          Work
+============================  ==============================================================
+``stx_column_reader``         Skid buffers on both input links, beat, column and frame
+                              counters, framing checks and resynchronization, and the
+                              per-column handshake that waits for the foot word
+``stx_column_params``         The tolerances and the penalty table of a column
+``stx_vote_lane`` (x32)       The vote of one pixel
+``stx_bin_accumulator``       Two bin sums a beat, the prefix sums, one prefix word written a
+                              beat, and the sum below the foot
+``stx_data_cost``             The data cost of two candidate tops a cycle, from the prefix
+                              words of the column in bin order
+``stx_recursion``             Pass control, the band window over the previous costs,
+                              normalization, cost writes and the least cost of the column
+``stx_recursion_lane`` (x2)   One bin: 2B + 1 sums of cost and penalty, their minimum with
+                              its index, the data cost added and the back-pointer
+``stx_pointer_store``         Ten pointer SRAMs as five bit-planes of two groups, the staging
+                              register of each plane and the trace-back read multiplexers
+``stx_traceback``             The pointer walk and the result stream
+``stx_regs``                  AXI4-Lite slave, configuration, status and counters
+``stx_reg_clock``             The register clock gate
+``stx_clock_gate``            Wrapper of the kit's clock-gate cell
+``stx_sram_256x256``          Wrapper of ``fakeram7_256x256``
+``stx_sram_128x64``           Wrapper of ``fakeram7_128x64``
+============================  ==============================================================
 
 The foot bin, the sum below the foot and the penalty table of a column travel
 with its prefix sums in a two-entry set indexed by the column's parity, which
@@ -439,12 +439,89 @@ Signals route on M1 to M7, and M8 and M9 carry only the power mesh, which is
 fed through M9 supply pins. Static IR drop is held to 2.5% on each rail in
 both modes, with 2 mW for each 256x256 SRAM and 1 mW for each 128x64 SRAM.
 
-Clock tree and scan
--------------------
+Clock tree
+----------
 
-The SRAM clock pins are hung on the flops' tree rather than on a separate
-macro tree, so that SRAMs and flops see the same latency. Synthesis inserts
-clock gates on register enables, and every gate's test enable is ``scan_en``.
-Flops are swapped for scan flops after the floorplan, and 16 balanced chains
-are stitched by placement, with a lockup latch wherever a chain passes between
-the ``clk`` and ``reg_clk`` branches.
+``clk`` enters on the south edge, west of the SRAM columns, and reaches 6,489
+registers and 14 SRAM clock pins spread over the whole core. The tree is
+planned from the root down as follows, and ``flow/cts.tcl`` builds it in this
+order.
+
+Root and trunk
+   A ``BUFx16f`` stands at the pin, so that the port's ``BUFx2`` drives only a
+   few micrometres. It drives the trunk to the root buffer of the register
+   tree (``BUFx16f``, placed by the tree builder at the middle of the
+   registers) and, through two ``BUFx12``, the register clock gate beside the
+   pin.
+
+Register tree
+   One H-tree over every register of ``clk``, gated or not. The tree builder
+   gets the registers as if ungated, clusters them by density into leaves of
+   at most 30 registers within 50 um (218 leaves: about nine in each
+   staging channel, fewer and wider over the vote lanes and the control),
+   and builds four levels of ``BUFx12`` above a ``BUFx12`` for each leaf,
+   with segments of 46, 34, 22 and 18 um. Every register is therefore six
+   buffers below the root buffer. We keep the builder's topology and
+   clustering, with ``BUFx12`` as its only buffer so that every level has the
+   same delay, and we do not use its macro tree, which balances clock gates
+   only among themselves.
+
+Clock gates
+   Synthesis gives one gate to each enable. A gate is copied once for each
+   leaf that holds some of its registers, and each copy stands between that
+   leaf's net and its registers, in their middle, sized by its load
+   (``ICGx1`` up to six registers, then ``ICGx2``, ``ICGx3`` and ``ICGx4``
+   for every six more). The copies share the gate's enable net, and the
+   enable logic is not cloned, so each enable net runs once past the leaves
+   of its registers. A pointer-store enable writes two bits of each of the
+   five planes, so its gate, which clocked ten registers in five channels,
+   becomes at least five copies of two registers each. A copy adds about
+   60 ps at SS to its registers. Where that puts them later than the ungated
+   registers of the leaf (or, in a leaf of gates alone, than the mean of all
+   ungated registers) by more than half the leaf buffer's delay, the copy
+   moves to the net that feeds the leaf buffer, at most 12 copies a net.
+
+SRAMs
+   Each SRAM clock pin gets a ``BUFx12`` beside it, fed from an upper net of
+   the ungated tree within 120 um whose estimated arrival through the buffer
+   and its stub comes nearest the registers' mean at SS.
+
+Register clock
+   The register clock gate stays fed from the root, as the review of this
+   plan requires: the tree and global-route stages repair hold in sessions
+   that load SS and FF together, where the FF view of ``reg_clk`` takes the
+   SS latency up to that gate, so a gate deep in the tree would put that
+   error on every ``reg_clk`` path. Its 143 registers get a tree of their
+   own with their two gates copied to the leaves as above, and ``BUFx12``
+   stages after the gate bring ``reg_clk``'s mean to within 15 ps of
+   ``clk``'s at SS where it would come earlier. The gate is not split, since
+   the constraints find ``reg_clk`` by it.
+
+Mending
+   The builder balances its leaves coarsely: on the registers alone they
+   spread over about 145 ps at SS. Four steps after the tree are kept, each
+   for a reason the tree showed. A leaf whose registers come more than 20 ps
+   before their clock's mean on average gets a ``BUFx4`` ahead of its driver,
+   round by round, while its latest register stays within 40 ps after the
+   mean. A leaf of port registers more than 25 ps early gets the same, so
+   that port registers stay within the specification's window of 5% of the
+   period. A leaf sink over 40 um from its driver gets a repeater for each
+   group of such sinks, and a clock driver whose pins see an edge over 80 ps
+   at SS is sized up one step a round.
+
+The expected insertion at SS follows from the stages: about 40 ps from the
+pin through its buffer and the trunk, about 50 ps for each of the six
+buffers below the root buffer with their wire, and 10 to 20 ps of leaf wire,
+so 400 to 440 ps to an ungated register, and about 60 ps more behind a gate
+copy that stays at its leaf. The early-leaf delays then bring the spread of
+leaf arrivals from about 145 ps to about 120 ps, and the mean up by some
+15 ps. The means and skews that the closing run reached are in the release
+notes and the integration notes.
+
+Scan
+----
+
+Every clock gate's test enable is ``scan_en``. Flops are swapped for scan
+flops after the floorplan, and 16 balanced chains are stitched by placement,
+with a lockup latch wherever a chain passes between the ``clk`` and
+``reg_clk`` branches.

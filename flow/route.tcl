@@ -1,6 +1,7 @@
 # Global and detailed routing of stixel
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold_cells.tcl
 read_corners
 
 read_db $::env(RESULTS)/5_2_cts.odb
@@ -55,13 +56,17 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 reroute_moved
 
 # Hold repair at both corners, in the func mode and then the shift mode
+# New cells are sized to their need, but not removed, since a net merged by a removal would
+# have no route.
 set hold_cells [lsearch -all -inline $::tech_hold_cells *_R]
 unset_dont_use $hold_cells
 set stream [open $reports/grt_hold.rpt w]
 foreach mode {func shift} {
   read_mode $mode
   set before [llength [$block getInsts]]
+  set existing [hold_cell_names]
   repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
+  size_hold_cells [hold_cell_names $existing] 10 $setup_margin 0
   puts $stream [format "%-5s %5d cells added" $mode [expr { [llength [$block getInsts]] - $before }]]
 }
 close $stream
