@@ -406,6 +406,22 @@ clock-measure:
 	  $(if $(and $(filter final,$(CLOCK_STAGES)),$(CLOCK_SIGNOFF)),--signoff $(CLOCK_SIGNOFF)) \
 	  > $(CLOCK_DIR)/clock_measure.rpt; status=$$?; cat $(CLOCK_DIR)/clock_measure.rpt; exit $$status
 
+# Power of the clock cells at TT on a database before routing, with every clock gate's enable
+# and output activity from a sign-off run's workload simulation (POWER_ACTIVITY)
+.PHONY: clock-power
+clock-power: DB ?= $(RESULTS)/5_3_grt.odb
+clock-power: WIRES ?= global_routing
+clock-power: POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+clock-power:
+	@mkdir -p $(BUILD)/clock_power
+	@rm -f $(BUILD)/clock_power/clock_power.rpt
+	@$(STAGE_ENV) POWER_DB=$(abspath $(DB)) POWER_WIRES=$(WIRES) \
+	  POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) \
+	  POWER_REPORT=$(abspath $(BUILD))/clock_power/clock_power.rpt openroad -no_init -exit \
+	  -threads 1 -log $(BUILD)/clock_power/clock_power.log scripts/clock_power.tcl > /dev/null || \
+	  { tail -n 5 $(BUILD)/clock_power/clock_power.log; exit 1; }
+	@cat $(BUILD)/clock_power/clock_power.rpt
+
 # Shift-mode IR drop
 # Sign-off judges IR drop on the functional workload only. The shift mode's drop comes from
 # the activity of a scan shift simulation on the final netlist.

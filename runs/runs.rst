@@ -312,3 +312,23 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0 (sign-off routing, DRC, LVS)
      - 7,173
      - 51,279
+   * - :doc:`019_clock_tree_trials`
+     - 419e2b6 (trial B5, placement of run 018)
+     - clock tree (one-corner figures)
+     - +45.7
+     - 0
+     - +8.5 (FF)
+     - not run
+     - not run
+     - 7,070
+     - 50,340
+   * - :doc:`019_clock_tree_trials`
+     - 419e2b6 (trial B5, placement of run 018)
+     - global route (one-corner figure at SS only)
+     - +34.1
+     - 0
+     - +14.7 (SS)
+     - 0
+     - not run
+     - 7,106
+     - 50,930
