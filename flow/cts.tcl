@@ -113,11 +113,26 @@ dict for {gate sinks} $gate_registers {
     } else {
       set name "[$gate getName]_leaf$index"
       set copy [odb::dbInst_create $block $master $name]
-      foreach pin {ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
       incr gate_copies
     }
+
+    # The test enable is scan_en, which the placement stage buffered by location. A copy takes
+    # it from the scan-enable net of its own registers, which lies beside it, since the
+    # original gate's branch would reach copies across the pointer store with edges of 1.5 ns.
+    set test_net ""
+    foreach iterm $group {
+      set register_enable [[$iterm getInst] findITerm SE]
+      if { $register_enable != "NULL" && [$register_enable getNet] != "NULL" } {
+        set test_net [$register_enable getNet]
+        break
+      }
+    }
+    if { $test_net == "" } {
+      set test_net [[$gate findITerm SE] getNet]
+    }
+    [$copy findITerm SE] disconnect
+    [$copy findITerm SE] connect $test_net
     set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     [$copy findITerm CLK] connect $leaf
@@ -558,6 +573,51 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 
+# Late port registers
+# A port register behind a gate copy comes one gate delay after its leaf, and the disparity
+# beat registers, whose leaves hold gated registers alone, came 60 ps after the mean at
+# sign-off, over the specification's window of 5% of the period. A copy whose port registers
+# come more than 25 ps after their clock's mean moves to the net above its driver, round by
+# round.
+set lifted 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set late_copies [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict set times $pin [sta::time_sta_ui [dict get $corners SS]]
+    }
+    set values [dict values $times]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    dict for {pin time} $times {
+      if { $time < $mean + 25.0 || ![dict exists $port_registers [get_full_name [$pin instance]]] } {
+        continue
+      }
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
+        && [$driver getInst] != $register_gate } {
+        dict set late_copies [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  set changed 0
+  dict for {name copy} $late_copies {
+    set feed [[[$copy findITerm CLK] getNet] getFirstOutput]
+    if { $feed == "NULL" || ![regexp {^BUF} [[[$feed getInst] getMaster] getName]] } {
+      continue
+    }
+    set above [[[$feed getInst] findITerm A] getNet]
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect $above
+    incr changed
+  }
+  incr lifted $changed
+  estimate_parasitics -placement
+  if { $changed == 0 } {
+    break
+  }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -572,6 +632,7 @@ puts $stream "$split repeaters on long leaf wires"
 puts $stream "$resized clock drivers sized up for clock edges over $slew_limit ps at SS"
 puts $stream "$balanced delay buffers ahead of early leaves"
 puts $stream "$delayed delay buffers ahead of early port-register leaves"
+puts $stream "$lifted gate copies of late port registers moved up a level"
 close $stream
 
 # Electrical and setup repair in the func mode
