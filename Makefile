@@ -154,8 +154,10 @@ define eco_round
 	  ECO_OUTPUT=$(3) ECO_REPORT=$(2)_route.rpt,_$(2))
 endef
 
-# Two rounds. A net that a session makes has no parasitics in that session, so the first
+# Three rounds. A net that a session makes has no parasitics in that session, so the first
 # round's new clock buffers and hold buffers are timed on extracted wires only in the second.
+# Routing the second round's hold buffers moved SRAM inputs 10 ps at FF (run 020), and the
+# third round repairs what that left.
 ECO_TCL := flow/eco.tcl flow/corner.tcl flow/extract.tcl flow/net_names.tcl flow/eco_route.tcl \
   flow/eco_merge.tcl flow/def_routes.tcl flow/wire_shapes.tcl $(COMMON_TCL)
 
@@ -165,11 +167,17 @@ $(FLOW_BUILD)/stamps/eco_1: $(RESULTS)/5_4_route.odb FORCE
 $(RESULTS)/5_5_eco_1.odb: $(FLOW_BUILD)/stamps/eco_1
 	$(call eco_round,5_4_route.odb,eco_1,5_5_eco_1.odb)
 
-$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_1.odb FORCE
+$(FLOW_BUILD)/stamps/eco_2: $(RESULTS)/5_5_eco_1.odb FORCE
+	$(call stamp,$(ECO_TCL) $<)
+
+$(RESULTS)/5_5_eco_2.odb: $(FLOW_BUILD)/stamps/eco_2
+	$(call eco_round,5_5_eco_1.odb,eco_2,5_5_eco_2.odb)
+
+$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_2.odb FORCE
 	$(call stamp,$(ECO_TCL) $<)
 
 $(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call eco_round,5_5_eco_1.odb,eco_2,5_5_eco.odb)
+	$(call eco_round,5_5_eco_2.odb,eco_3,5_5_eco.odb)
 
 $(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/net_names.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
