@@ -284,6 +284,20 @@ if { $corner == "SS" } {
   set clock_buffer [lindex $::tech_clock_buffers 0]
   set index 0
   dict for {name sinks} $slow {
+    # A clock gate or buffer whose own load makes the edge slow is sized up instead. A BUFx4
+    # put behind a gate copy of 26 registers was slow again in the next round, and three
+    # rounds chained three of them (run 020).
+    set net [[lindex $sinks 0 0] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set bigger [next_size [[$driver getMaster] getName]]
+    if { $bigger != "" && [regexp {^(ICG|BUF)} [[$driver getMaster] getName]] \
+      && $driver != [register_clock_gate] } {
+      touch $net
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
+      lappend sized [format "%-40s %s for %d slow pins of %s" [$driver getName] $bigger \
+        [llength $sinks] $name]
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set pins {}
