@@ -332,3 +332,33 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - not run
      - 7,106
      - 50,930
+   * - :doc:`020_release_1_1_closing_attempts`
+     - 4a1b1c9 (RTL of 0d9a90c), second attempt
+     - clock tree (one-corner figures)
+     - +45.7
+     - 0
+     - +9.3 (FF)
+     - not run
+     - not run
+     - 7,061
+     - 50,243
+   * - :doc:`020_release_1_1_closing_attempts`
+     - 4a1b1c9 (RTL of 0d9a90c), second attempt
+     - global route (one-corner figures)
+     - +35.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - not run
+     - 7,098
+     - 50,848
+   * - :doc:`020_release_1_1_closing_attempts`
+     - 44b9ec9 (RTL of 0d9a90c), third attempt
+     - three ECO rounds, GDS (finishing stage's one-corner figures)
+     - -8.0
+     - -8.0
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured

@@ -12,15 +12,23 @@ OpenROAD stages.
 
 ![Routed block, run 018](runs/layout.png)
 
-Run 018 is the closing run of release 1.0 (tag `v1.0`). `make signoff` built
-it from an empty build folder on commit 8e7e82c, and `signoff run
-signoff/stixel.toml` gave **SIGNOFF PASS** in both modes with 30 checks.
-The block is still **not signed off as a whole**: the per-layer RC fit, one of
-the flow's deliverables, misses both of its targets, and stands in
-`signoff/pending` (`rc_fit`) with its best figures and their cause. The
-release run (`signoff run --release`) also gave SIGNOFF PASS with 30 checks,
-since sign-off itself does not judge the RC fit, which is our own script's
-item.
+Run 018 is the closing run of release 1.0 (commit 2e93c98, release notes in
+`doc/release-1.0.rst`). `make signoff` built it from an empty build folder on
+commit 8e7e82c, and `signoff run signoff/stixel.toml` gave **SIGNOFF PASS**
+in both modes with 30 checks. The block is still **not signed off as a
+whole**: the per-layer RC fit, one of the flow's deliverables, misses both of
+its targets, and stands in `signoff/pending` (`rc_fit`) with its best figures
+and their cause. The release run (`signoff run --release`) also gave SIGNOFF
+PASS with 30 checks, since sign-off itself does not judge the RC fit, which
+is our own script's item.
+
+Release 1.1, a rebuild of the clock tree from a plan on the same RTL (the
+specification's clocking section), is **not released**, and release 1.0
+stays the release. The trials of run 019 led to a tree with 64% less buffer
+area, but its closing run (run 020) has not given SIGNOFF PASS in three
+attempts, and its clock power and hold-cell area both miss their targets
+(see the section on release 1.1 below and the open items). The flow of the
+current commit builds that tree; release 1.0 is built from its own commit.
 
 The RTL of commit 0d9a90c is frozen. The outline fixed at freeze (a die of
 291.816 x 234.360 um, 68,390 um2, around a core of 287.496 x 230.040 um) is a
@@ -59,7 +67,60 @@ names another run.
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +16.1, -43.8, +24.4, -9.9 ps, all covered (`make margins`, one-corner stage figures) | met |
 | Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations, 0 shorts and opens; DRC passes on 144 of 720 windows; LVS passes (metal traced to pins) | met |
 
+## Release 1.1: the clock tree rebuild
+
+The rebuild's targets are judged on the final database against run 018
+(`make clock-measure`, one-corner sessions). The figures below come from run
+020's third attempt (commit 44b9ec9), the last that reached its final
+database when this was written, unless the row names another source.
+
+| Target | Limit | Measured | Status |
+| --- | --- | --- | --- |
+| `clk` skew over registers and SRAMs at SS | at most 100 ps (run 018: 186.9) | 154.3 ps final, 119.8 ps after the tree, 109.9 ps at global route | missed |
+| `clk` mean insertion at SS | no later than 471.9 ps, new means given to the chip | 416.8 ps (the chip would have to take it up) | met |
+| Tree buffer area, gates apart | 30% below run 018 (280.4 um2) | 100.9 um2 (-64%), with 1,118 gate copies of 295.2 um2 against 146 gates of 38.3 | met |
+| Clock power | 10% below 3.54 mW | 5.22 mW (sign-off's power step of run 020's first attempt) | missed |
+| Total power at TT | below 72.70 mW | about 74.4 mW (same source: cells 50.41 mW against run 018's 48.70, the same SRAM power) | missed |
+| Hold cells, every stage | half of run 018's area (394.9 um2) | 235.6 um2 (60%), 580 of the cells from the ECO | missed |
+| Hold cells added at global route | at most 60 | 604 (best of three trials: 179, run 019 B7) | missed |
+| Enable nets | none over both 10 um and 1.3 times Steiner | not measured on a routed database of this tree | not run |
+| Sign-off in both modes | SIGNOFF PASS | first attempt: slew on gate copies' test enables and port-register skew; third: setup -8.0 ps at SS | missed |
+
+Clock power and hold-cell area are both missed, so by the request's own rule
+release 1.0 stays the release even if a later attempt signs off.
+
 ## Open items
+
+Release 1.1 (the clock tree of the current flow, run 020):
+
+- Sign-off has not passed. The first attempt failed on the gate copies' test
+  enables (942 pins with edges up to 1.5 ns) and on port-register skew (30
+  disparity beat registers 60.3 ps after the mean against 56.1), both fixed
+  in the tree stage (commit 4a1b1c9). The third failed on setup (-8.0 ps at
+  SS), because the ECO's edge repair chained a `BUFx4` behind gate copies of
+  26 registers in every round, which commit 6686431 changes to sizing the
+  driver up. Run 020's record gives the tool's lines.
+- Clock power rises instead of falling: the active clock now reaches a leaf
+  buffer and a gate copy for every group of gated registers, where release
+  1.0 clocked 146 gates near the root and left the buffers below them idle.
+  Three trees were estimated at global route (`make clock-power`): 5.74 mW
+  (the tree taken), 5.30 mW with the large gates' own idle trees, and 4.99 mW
+  with `BUFx8` throughout, against 3.75 mW for run 018's tree; the last two
+  also put the mean later than release 1.0's or missed setup (run 019).
+- Hold-cell area: the tree and global route now size their cells (139.9 and
+  36.5 um2 against 390.9 in run 018), but the ECO adds 580 `HB4xp67` of its own,
+  unsized, for 235.6 um2 in all. Global route still adds about 600 cells:
+  three trials (clock wires fitted to global route, sizing to 20 ps, repair
+  and sizing to 20 ps) gave 587, 369 and 179, the last two for more area.
+- Skew: the tree builder's leaves spread over 145 ps at SS. Delays ahead of
+  early leaves bring the tree to 120 ps, but the final database reads 154 ps.
+- The register clock's mean moved from 48 ps after `clk`'s (release 1.0) to 47
+  ps before it on the final database, since the chain after the register
+  clock gate is judged in a two-corner session. Not traced further.
+- The gate copies' enable nets were not measured on a routed database of
+  the final tree.
+
+Release 1.0 (run 018):
 
 - The per-layer RC fit misses both targets (`rc_fit` in `signoff/pending`),
   so the block is not signed off as a whole. On run 018's route the values
@@ -153,7 +214,7 @@ names another run.
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
 | `flow/` | The ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, stage figures against sign-off, hand-off views), the generators of the correlation and margin tables, and five diagnostics (RC paths, RC neighbours, net detours, hold cells, view timing) |
+| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, stage figures against sign-off, hand-off views), the generators of the correlation and margin tables, and seven diagnostics (RC paths, RC neighbours, net detours, hold cells, view timing, clock tree measure, clock power) |
 | `signoff/` | The sign-off configuration, the specification's limits and pending items |
 | `doc/` | Specification, interface, integration notes, design review, correlation and margin tables, and the release notes |
 | `runs/` | The run table, run records, `signoff.csv` and the layout picture |
@@ -181,7 +242,8 @@ signoff/stixel.toml` in both modes, compares the finishing stage's timing with
 sign-off's (`make stage-signoff`), writes and checks the hand-off views
 (`make views`, `make view-timing`), and then runs the project's own scripts:
 scan flush, four-state simulation, floorplan and SLVT checks on the final
-database, shift-mode IR drop, RC fit, check and paths, and stage margins. Each
+database, shift-mode IR drop, RC fit, check and paths, stage margins, the
+clock tree measure and the enable-net detours. Each
 step runs, and the target fails if any failed, as it does while `rc_fit`
 stands. In run 018 it took 2 h 24 min from an empty build folder: 1 h 48
 min to the GDS (66 minutes of it in the route stage, with detailed routing on
@@ -192,7 +254,13 @@ After it, `make handoff-tables RUN=NNN` writes `doc/correlation.rst` and
 picture above from the finishing stage's image with ImageMagick. `make
 prove-mutants` runs the proofs for the three mutants that survive the bench
 (11 minutes on one thread), and `make net-detours` measures clock-gate
-enable nets and high-fanout stages on the final database.
+enable nets and high-fanout stages on the final database. `make
+clock-measure` gives, for the tree, global-route and final databases at SS
+and FF, the insertion and skew of each clock, the skew on the worst paths,
+the tree's buffers and gates, and the hold cells by the stage that added
+them, and compares the final figures with sign-off's. `make clock-power`
+estimates the clock cells' power at TT on a database before routing, with
+the gates' activities from a sign-off run's workload simulation.
 
 `make views` writes the hand-off views of the final database to
 `build/views/`: GDS, abstract (LEF), netlist, SPEF, and a Liberty timing
