@@ -419,8 +419,21 @@ Setup is within 1.2 ps on every output but ``res_tdata[16]``, ``res_tvalid``
 and ``res_tlast``, which have about 10 fF of wire inside the block that the
 view gives as pin capacitance without its resistance. On hold, only
 ``axil_rvalid`` and ``axil_bvalid`` are optimistic (2.0 and 1.6 ps at SS, on
-their arcs from ``reg_rst_n``). The chip should allow 11 ps of setup on those
-three outputs and 2 ps of hold on those two, or time them flat.
+their arcs from ``reg_rst_n``). The chip must add the guard bands below to
+these ports when it times them through the views, or time them flat. Each
+is the optimism measured on run 018's views, rounded up to 0.5 ps, for every
+output where it passes 1 ps. Every other output is within 1 ps.
+
+==================  ======  ======  ======  ======
+Output              Check   SS      TT      FF
+==================  ======  ======  ======  ======
+``res_tvalid``      setup   7.0 ps  8.5 ps  10.5 ps
+``res_tdata[16]``   setup   4.5 ps  6.0 ps  8.0 ps
+``res_tlast``       setup   4.0 ps  4.0 ps  4.5 ps
+``disp_tready``     setup   1.5 ps  1.5 ps  1.5 ps
+``axil_rvalid``     hold    2.0 ps  none    none
+``axil_bvalid``     hold    2.0 ps  none    none
+==================  ======  ======  ======  ======
 
 A timing model relates every arc to a clock port. The views therefore leave
 ``reg_clk`` out and time the AXI4-Lite ports and ``reg_rst_n`` from ``clk``

@@ -515,8 +515,8 @@ buffers below the root buffer with their wire, and 10 to 20 ps of leaf wire,
 so 400 to 440 ps to an ungated register, and about 60 ps more behind a gate
 copy that stays at its leaf. The early-leaf delays then bring the spread of
 leaf arrivals from about 145 ps to about 120 ps, and the mean up by some
-15 ps. The means and skews that the closing run reached are in the release
-notes and the integration notes.
+15 ps. The means and skews that the flow reached are in the run records
+(runs 019 and 020).
 
 Scan
 ----
