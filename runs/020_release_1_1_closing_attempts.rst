@@ -94,6 +94,7 @@ Hold cells, global route (count, um2)       565 (57.7)        604 (36.5)
 Hold cells, ECO (count, um2)                39 (4.0)          580 (59.2)
 Hold cells in all (count, um2)              3,869 (394.9)     3,117 (235.6)
 Setup at SS, final (ps)                     +30.7             -8.0
+Enable nets over 1.3 times and 10 um        83 of 147         7 of 606
 ==========================================  ================  ================
 
 The ECO's 580 hold cells are all ``HB4xp67``: its hold repair does not size
@@ -105,3 +106,34 @@ after the register clock gate is judged in the tree stage's two-corner
 session, which gave ``reg_clk`` 438.6 ps at SS where one corner gives
 522.4 ps, and the one-corner mean then fell to 491.3 ps at global route and
 369.5 ps on the final database. That fall was not traced.
+
+``make net-detours`` on the third attempt's final database lists the enable
+nets over both 1.3 times and 10 um beyond their Steiner length::
+
+    net          sinks steiner_um routed_um  ratio
+    _09454_          4     50.0     75.1   1.50
+    net13973         1     42.7     59.9   1.40
+    net13971         2     46.6     64.3   1.38
+    net13949         1     45.7     62.9   1.38
+    net14272         1     43.7     59.5   1.36
+    _09452_          5    136.3    178.7   1.31
+    _09346_          3     49.9     65.4   1.31
+
+Each runs from its AND2 driver, or a repair buffer of it, in the column east
+of a pointer-store SRAM to a gate copy in the next channel to the west.
+
+What failed or went unchecked
+-----------------------------
+
+- Sign-off did not pass in the first three attempts, and no attempt reached
+  the ``--record``, confirming or ``--release`` runs. ``runs/signoff.csv``
+  still holds run 018's figures.
+- The clock power and total power figures come from sign-off's power step of
+  the first attempt (its instance table), which passed before the attempt
+  was stopped. No later attempt reached that step when this was written.
+- The hand-off views, the correlation and margin tables, the RC fit and the
+  integration notes were not rebuilt from run 020, since release 1.1 was not
+  signed off. They stay release 1.0's.
+- ``make ci`` was rehearsed on a fresh clone of commit 419e2b6 with an empty
+  HOME, and passed in 913 s. The later commits change stages that CI does
+  not run (the tree, route and ECO stages) and documents.

@@ -83,7 +83,7 @@ database when this was written, unless the row names another source.
 | Total power at TT | below 72.70 mW | about 74.4 mW (same source: cells 50.41 mW against run 018's 48.70, the same SRAM power) | missed |
 | Hold cells, every stage | half of run 018's area (394.9 um2) | 235.6 um2 (60%), 580 of the cells from the ECO | missed |
 | Hold cells added at global route | at most 60 | 604 (best of three trials: 179, run 019 B7) | missed |
-| Enable nets | none over both 10 um and 1.3 times Steiner | not measured on a routed database of this tree | not run |
+| Enable nets | none over both 10 um and 1.3 times Steiner (run 018: 83 of 147) | 7 of 606 (worst `_09454_`, 75.1 um routed against 50.0 um), each from a driver or repair buffer in the column east of a pointer-store SRAM to a gate copy in the next channel, routed on M2 and M3 (`make net-detours`) | missed |
 | Sign-off in both modes | SIGNOFF PASS | first attempt: slew on gate copies' test enables and port-register skew; third: setup -8.0 ps at SS | missed |
 
 Clock power and hold-cell area are both missed, so by the request's own rule
@@ -117,8 +117,11 @@ Release 1.1 (the clock tree of the current flow, run 020):
 - The register clock's mean moved from 48 ps after `clk`'s (release 1.0) to 47
   ps before it on the final database, since the chain after the register
   clock gate is judged in a two-corner session. Not traced further.
-- The gate copies' enable nets were not measured on a routed database of
-  the final tree.
+- 7 of the 606 enable nets of the gate copies are routed over both 1.3 times
+  and 10 um beyond their Steiner length (run 018: 83 of 147), worst 1.50
+  times. Each runs from its driver in the column east of a pointer-store SRAM
+  to a copy in the next channel west, on M2 and M3. The enable logic is not
+  cloned, by the plan. The list is in run 020's record.
 
 Release 1.0 (run 018):
 
