@@ -6,7 +6,7 @@ an empty build folder with the clock tree of run 019's trial B5 (commit
 419e2b6) and the route stage's setup gate of commit f3ea5f7, on the RTL
 frozen at 0d9a90c. Threads were pinned as in release 1.0: 8 for every stage
 and 14 for detailed routing. It took four attempts, each started from what
-the one before it showed, and none of the first three gave SIGNOFF PASS.
+the one before it showed, and none gave SIGNOFF PASS.
 
 First attempt
 -------------
@@ -70,8 +70,36 @@ slow as the gate, so each round put one more behind the last. The same
 chains put the disparity beat registers 66 ps after the mean in the third
 round's SS session. Commit 6686431 makes the ECO size up a clock gate or
 buffer whose own load makes its pins slow, and adds a buffer only where the
-driver is at its largest. The fourth attempt runs the three ECO rounds again
+driver is at its largest. The fourth attempt ran the three ECO rounds again
 in the same build folder.
+
+Fourth attempt
+--------------
+
+The fourth attempt ran the three ECO rounds again on commit 6686431, in the
+same build folder. The edge repair now sized gate copies up (``_78161__leaf20``
+to ``ICGx5`` for 27 slow pins, for example) and chained no buffer, and no
+port register left the window (worst -38.5 ps in the third round). Setup at
+SS on extracted wires still fell from round to round, since the ECO repairs
+hold and edges but not setup, and each round's hold cells and their routing
+cost the paths near them::
+
+    round   setup at SS before the round   hold at FF before the round
+    1       +1.9 ps                        -20.8 ps
+    2       -2.1 ps                        -16.4 ps
+    3       -3.6 ps                         -8.4 ps
+
+The third round stopped in its routing session::
+
+    open but not touched: {scan_in[4]}
+    [ERROR FLW-0094] 1 nets are open that the ECO did not touch
+
+A cell on ``scan_in[4]`` moved in the round's legalization without being
+marked as changed, so its wires were held while its pins had moved. The ECO
+marks the nets of new and resized cells only. The attempt ended there, with
+no final database and no sign-off. Marking the nets of every cell that
+legalization moves, and a setup repair in the ECO's SS session, are the
+next steps. Neither was made or run.
 
 Tree figures of the third attempt
 ---------------------------------
@@ -125,8 +153,8 @@ of a pointer-store SRAM to a gate copy in the next channel to the west.
 What failed or went unchecked
 -----------------------------
 
-- Sign-off did not pass in the first three attempts, and no attempt reached
-  the ``--record``, confirming or ``--release`` runs. ``runs/signoff.csv``
+- Sign-off did not pass in any attempt, and no attempt reached the
+  ``--record``, confirming or ``--release`` runs. ``runs/signoff.csv``
   still holds run 018's figures.
 - The clock power and total power figures come from sign-off's power step of
   the first attempt (its instance table), which passed before the attempt

@@ -362,3 +362,13 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0 (router)
      - not measured
      - not measured
+   * - :doc:`020_release_1_1_closing_attempts`
+     - 6686431 (RTL of 0d9a90c), fourth attempt
+     - third ECO round, stopped in its routing (FLW-0094)
+     - -3.6 (extracted, before the round)
+     - not measured
+     - -8.4 (FF, extracted, before the round)
+     - 0
+     - not run
+     - not measured
+     - not measured

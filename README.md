@@ -25,7 +25,7 @@ is our own script's item.
 Release 1.1, a rebuild of the clock tree from a plan on the same RTL (the
 specification's clocking section), is **not released**, and release 1.0
 stays the release. The trials of run 019 led to a tree with 64% less buffer
-area, but its closing run (run 020) has not given SIGNOFF PASS in three
+area, but its closing run (run 020) has not given SIGNOFF PASS in four
 attempts, and its clock power and hold-cell area both miss their targets
 (see the section on release 1.1 below and the open items). The flow of the
 current commit builds that tree; release 1.0 is built from its own commit.
@@ -72,7 +72,7 @@ names another run.
 The rebuild's targets are judged on the final database against run 018
 (`make clock-measure`, one-corner sessions). The figures below come from run
 020's third attempt (commit 44b9ec9), the last that reached its final
-database when this was written, unless the row names another source.
+database, unless the row names another source.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
@@ -84,7 +84,7 @@ database when this was written, unless the row names another source.
 | Hold cells, every stage | half of run 018's area (394.9 um2) | 235.6 um2 (60%), 580 of the cells from the ECO | missed |
 | Hold cells added at global route | at most 60 | 604 (best of three trials: 179, run 019 B7) | missed |
 | Enable nets | none over both 10 um and 1.3 times Steiner (run 018: 83 of 147) | 7 of 606 (worst `_09454_`, 75.1 um routed against 50.0 um), each from a driver or repair buffer in the column east of a pointer-store SRAM to a gate copy in the next channel, routed on M2 and M3 (`make net-detours`) | missed |
-| Sign-off in both modes | SIGNOFF PASS | first attempt: slew on gate copies' test enables and port-register skew; third: setup -8.0 ps at SS | missed |
+| Sign-off in both modes | SIGNOFF PASS | first attempt: slew on gate copies' test enables and port-register skew; third: setup -8.0 ps at SS; fourth: stopped in the third ECO round's routing (FLW-0094) | missed |
 
 Clock power and hold-cell area are both missed, so by the request's own rule
 release 1.0 stays the release even if a later attempt signs off.
@@ -99,7 +99,12 @@ Release 1.1 (the clock tree of the current flow, run 020):
   in the tree stage (commit 4a1b1c9). The third failed on setup (-8.0 ps at
   SS), because the ECO's edge repair chained a `BUFx4` behind gate copies of
   26 registers in every round, which commit 6686431 changes to sizing the
-  driver up. Run 020's record gives the tool's lines.
+  driver up. The fourth attempt, with that change, lost setup from round to
+  round (+1.9, -2.1, -3.6 ps at SS before each), since the ECO repairs hold
+  and edges but not setup, and stopped in the third round's routing on a net
+  (`scan_in[4]`) whose cell legalization had moved without marking it. A
+  setup repair in the ECO's SS session and marking every moved cell's nets
+  are the next steps, not made. Run 020's record gives the tool's lines.
 - Clock power rises instead of falling: the active clock now reaches a leaf
   buffer and a gate copy for every group of gated registers, where release
   1.0 clocked 146 gates near the root and left the buffers below them idle.
