@@ -480,6 +480,8 @@ Clock gates
    registers of the leaf (or, in a leaf of gates alone, than the mean of all
    ungated registers) by more than half the leaf buffer's delay, the copy
    moves to the net that feeds the leaf buffer, at most 12 copies a net.
+   Each copy takes its test enable from the scan-enable net of its own
+   registers, which the placement stage buffered beside them.
 
 SRAMs
    Each SRAM clock pin gets a ``BUFx12`` beside it, fed from an upper net of
@@ -503,9 +505,10 @@ Mending
    for a reason the tree showed. A leaf whose registers come more than 20 ps
    before their clock's mean on average gets a ``BUFx4`` ahead of its driver,
    round by round, while its latest register stays within 40 ps after the
-   mean. A leaf of port registers more than 25 ps early gets the same, so
-   that port registers stay within the specification's window of 5% of the
-   period. A leaf sink over 40 um from its driver gets a repeater for each
+   mean. A leaf of port registers more than 25 ps early gets the same, and a
+   gate copy whose port registers come more than 25 ps late moves to the net
+   above its driver, so that port registers stay within the specification's
+   window of 5% of the period. A leaf sink over 40 um from its driver gets a repeater for each
    group of such sinks, and a clock driver whose pins see an edge over 80 ps
    at SS is sized up one step a round.
 
