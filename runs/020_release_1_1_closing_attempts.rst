@@ -162,6 +162,5 @@ What failed or went unchecked
 - The hand-off views, the correlation and margin tables, the RC fit and the
   integration notes were not rebuilt from run 020, since release 1.1 was not
   signed off. They stay release 1.0's.
-- ``make ci`` was rehearsed on a fresh clone of commit 419e2b6 with an empty
-  HOME, and passed in 913 s. The later commits change stages that CI does
-  not run (the tree, route and ECO stages) and documents.
+- ``.ci/run`` was rehearsed on fresh clones with an empty HOME: commit
+  419e2b6 passed in 913 s and commit 8f24c49 in 751 s.

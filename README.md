@@ -242,8 +242,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's own tests, `signoff run signoff/stixel.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement with
 the floorplan, scan and SLVT checks, and `signoff run --early` on the placed
-database. A rehearsal of `.ci/run` on a fresh clone of commit 4a5d56e, with
-an empty HOME, passed in 827 s.
+database. A rehearsal of `.ci/run` on a fresh clone of commit 8f24c49, with
+an empty HOME, passed in 751 s.
 
 `make signoff` builds the level from the checkout to GDS, runs `signoff run
 signoff/stixel.toml` in both modes, compares the finishing stage's timing with
