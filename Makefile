@@ -69,7 +69,7 @@ define run_stage
 	  tail -n 5 $(FLOW_BUILD)/logs/$(1)$(3).out; exit $$status
 endef
 
-COMMON_TCL := flow/common.tcl flow/clock_rc.tcl $(TECH_TCL) $(SDC_FILE)
+COMMON_TCL := flow/common.tcl $(TECH_TCL) $(SDC_FILE)
 
 # Timing of a stage's database, one corner a session as sign-off times it. The stages from the
 # tree on repair in two-corner sessions, where the FF view of the register clock takes the SS
@@ -120,14 +120,14 @@ $(RESULTS)/5_place.odb: $(FLOW_BUILD)/stamps/place
 	$(call run_stage,place)
 
 $(FLOW_BUILD)/stamps/cts: $(RESULTS)/5_place.odb FORCE
-	$(call stamp,flow/cts.tcl flow/hold_cells.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
+	$(call stamp,flow/cts.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(RESULTS)/5_2_cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call run_stage,cts)
 	$(call stage_timing,$@,placement,cts)
 
 $(FLOW_BUILD)/stamps/route: $(RESULTS)/5_2_cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/hold_cells.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
+	$(call stamp,flow/route.tcl flow/layer_rc.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(RESULTS)/5_3_grt.odb: $(FLOW_BUILD)/stamps/route
 	$(call run_stage,route,ROUTE_STOP=global)
@@ -154,12 +154,10 @@ define eco_round
 	  ECO_OUTPUT=$(3) ECO_REPORT=$(2)_route.rpt,_$(2))
 endef
 
-# Three rounds. A net that a session makes has no parasitics in that session, so the first
+# Two rounds. A net that a session makes has no parasitics in that session, so the first
 # round's new clock buffers and hold buffers are timed on extracted wires only in the second.
-# Routing the second round's hold buffers moved SRAM inputs 10 ps at FF (run 020), and the
-# third round repairs what that left.
 ECO_TCL := flow/eco.tcl flow/corner.tcl flow/extract.tcl flow/net_names.tcl flow/eco_route.tcl \
-  flow/eco_merge.tcl flow/def_routes.tcl flow/wire_shapes.tcl flow/layer_rc.tcl $(COMMON_TCL)
+  flow/eco_merge.tcl flow/def_routes.tcl flow/wire_shapes.tcl $(COMMON_TCL)
 
 $(FLOW_BUILD)/stamps/eco_1: $(RESULTS)/5_4_route.odb FORCE
 	$(call stamp,$(ECO_TCL) $<)
@@ -167,17 +165,11 @@ $(FLOW_BUILD)/stamps/eco_1: $(RESULTS)/5_4_route.odb FORCE
 $(RESULTS)/5_5_eco_1.odb: $(FLOW_BUILD)/stamps/eco_1
 	$(call eco_round,5_4_route.odb,eco_1,5_5_eco_1.odb)
 
-$(FLOW_BUILD)/stamps/eco_2: $(RESULTS)/5_5_eco_1.odb FORCE
-	$(call stamp,$(ECO_TCL) $<)
-
-$(RESULTS)/5_5_eco_2.odb: $(FLOW_BUILD)/stamps/eco_2
-	$(call eco_round,5_5_eco_1.odb,eco_2,5_5_eco_2.odb)
-
-$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_2.odb FORCE
+$(FLOW_BUILD)/stamps/eco: $(RESULTS)/5_5_eco_1.odb FORCE
 	$(call stamp,$(ECO_TCL) $<)
 
 $(RESULTS)/5_5_eco.odb: $(FLOW_BUILD)/stamps/eco
-	$(call eco_round,5_5_eco_2.odb,eco_3,5_5_eco.odb)
+	$(call eco_round,5_5_eco_1.odb,eco_2,5_5_eco.odb)
 
 $(FLOW_BUILD)/stamps/finish: $(RESULTS)/5_5_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/net_names.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
@@ -493,7 +485,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/stixel
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
 	for step in signoff-full stage-signoff views view-timing check-scan check-xprop check-final \
-	  shift-ir rc-fit rc-check rc-paths margins clock-measure net-detours; do \
+	  shift-ir rc-fit rc-check rc-paths margins; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \

@@ -73,14 +73,11 @@ proc set_top_layer_rc { } {
 
 # Estimates of the stages before routing
 # The values fitted to OpenRCX on this block (make rc-fit) stand in for the kit's on the
-# signal layers and in placement estimates. The nets between clock cells take values fitted
-# to global route instead, so that hold repair after the tree sees the clock arrivals that
-# global route will give.
+# signal layers and in placement estimates, clock wires included.
 proc set_fitted_rc { } {
   set_estimate_rc
   set_top_layer_rc
   source $::env(FLOW_DIR)/layer_rc.tcl
-  source $::env(FLOW_DIR)/clock_rc.tcl
 }
 
 proc read_constraints { sdc_file } {

@@ -1,7 +1,6 @@
 # Clock tree of stixel, and timing repair on it
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/hold_cells.tcl
 read_corners
 
 read_db $::env(RESULTS)/5_place.odb
@@ -46,115 +45,14 @@ foreach iterm $sram_clocks {
 set register_gate [register_clock_gate]
 [$register_gate findITerm CLK] disconnect
 
-# Clock gates out of the way
-# The tree builder balances clock gates only among themselves, as macro sinks, whatever lies
-# below each gate: a gate of ten registers in five pointer-store channels got a tree of three
-# buffers and 40 um repeaters, the registers of two-register gates came 60 ps before the mean
-# and those of 265-register gates 90 ps after it. So the tree is built for every register as
-# if ungated, and each gate is put back at the leaves afterwards. Every gate but the register
-# clock gate leaves its net here, and its registers join that net, clk or reg_clk.
-set gate_registers [dict create]
-foreach gate [$block getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] || $gate == $register_gate } {
-    continue
-  }
-  set parent_net [[$gate findITerm CLK] getNet]
-  set parent_driver [$parent_net getFirstOutput]
-  if { $parent_net != [$clock_port getNet] && ($parent_driver == "NULL" \
-    || [$parent_driver getInst] != $register_gate) } {
-    utl::error FLW 64 "[$gate getName] is fed neither by clk nor by the register clock gate"
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    if { ![[[$iterm getInst] getMaster] isSequential] } {
-      utl::error FLW 63 "[$gate getName] clocks [[$iterm getInst] getName], which is no register"
-    }
-    lappend sinks $iterm
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $parent_net
-  }
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm GCLK] disconnect
-  odb::dbNet_destroy $gated_net
-  dict set gate_registers $gate $sinks
-}
-
 # Tree
+# Clock gates form a macro tree apart from the registers. Clusters of at most four gates
+# within 20 um keep its leaf wires short, which brought the gated registers within 30 ps of
+# the mean at SS.
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
   -dont_use_dummy_load
-
-# Clock gates at the leaves
-# Each gate is copied once for every leaf net that holds some of its registers, and the copy
-# stands between that leaf net and those registers, in their middle. The copies share the
-# enable net, and the enable logic is not cloned, so an enable net runs once past the leaves
-# of its registers. A gated register then comes one gate delay after the other registers of
-# its leaf. The copy's size follows its load.
-set gate_copies 0
-dict for {gate sinks} $gate_registers {
-  set leaves [dict create]
-  foreach iterm $sinks {
-    dict lappend leaves [$iterm getNet] $iterm
-  }
-  set index 0
-  dict for {leaf group} $leaves {
-    set master [[ord::get_db] findMaster [string map [list ICGx1 [lindex {ICGx1 ICGx2 ICGx3 ICGx4} \
-      [expr { min(3, ([llength $group] - 1) / 6) }]]] $::tech_clock_gate]]
-    if { $index == 0 } {
-      set copy $gate
-      $copy swapMaster $master
-      set name [$gate getName]
-    } else {
-      set name "[$gate getName]_leaf$index"
-      set copy [odb::dbInst_create $block $master $name]
-      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
-      incr gate_copies
-    }
-
-    # The test enable is scan_en, which the placement stage buffered by location. A copy takes
-    # it from the scan-enable net of its own registers, which lies beside it, since the
-    # original gate's branch would reach copies across the pointer store with edges of 1.5 ns.
-    set test_net ""
-    foreach iterm $group {
-      set register_enable [[$iterm getInst] findITerm SE]
-      if { $register_enable != "NULL" && [$register_enable getNet] != "NULL" } {
-        set test_net [$register_enable getNet]
-        break
-      }
-    }
-    if { $test_net == "" } {
-      set test_net [[$gate findITerm SE] getNet]
-    }
-    [$copy findITerm SE] disconnect
-    [$copy findITerm SE] connect $test_net
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$copy findITerm CLK] connect $leaf
-    [$copy findITerm GCLK] connect $net
-    set xs {}
-    set ys {}
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] ok x y
-      lappend xs $x
-      lappend ys $y
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $copy setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2 }] \
-      [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-    $copy setPlacementStatus PLACED
-    incr index
-  }
-}
-utl::info FLW 60 "[dict size $gate_registers] clock gates put back at the leaves as [expr { [dict size $gate_registers] + $gate_copies }]"
-# The new nets need parasitics before the next netlist edit (EST-0104 otherwise)
-estimate_parasitics -placement
 
 # Root at the pin
 # The tree's root buffer stands at the middle of its sinks, and the port's BUFx2 drive would
@@ -190,77 +88,12 @@ set ::clock_tree_built 1
 read_mode func
 estimate_parasitics -placement
 
-# Clock gates one level up
-# A gate copy adds its own delay to its registers, up to 70 ps at SS for an ICGx1. Where that
-# puts its registers further after the ungated registers of its leaf than half the leaf
-# buffer's delay, the copy moves to the net that feeds the leaf buffer, and so takes the
-# buffer's place for its registers. A net takes at most 12 copies that move. A leaf of gates
-# alone is measured against the mean of every ungated register.
-proc sta_pin { iterm } {
-  get_pins [string map {\\ {}} [$iterm getName]]
-}
-proc arrival { iterm } {
-  get_property [sta_pin $iterm] arrival_max_rise
-}
-set moved_gates 0
-set taken [dict create]
-set copies [dict create]
-dict for {gate sinks} $gate_registers {
-  foreach iterm $sinks {
-    set copy [[[$iterm getNet] getFirstOutput] getInst]
-    dict set copies $copy 1
-  }
-}
-set times {}
-foreach pin [sta::all_registers -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
-    continue
-  }
-  if { [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]] } {
-    lappend times [get_property $pin arrival_max_rise]
-  }
-}
-set ungated_mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-dict for {copy unused} $copies {
-  set leaf [[$copy findITerm CLK] getNet]
-  if { [$leaf getFirstOutput] == "NULL" } {
-    continue
-  }
-  set leaf_driver [[$leaf getFirstOutput] getInst]
-  if { ![string match BUF* [[$leaf_driver getMaster] getName]] } {
-    continue
-  }
-  set parent [[$leaf_driver findITerm A] getNet]
-
-  set reference {}
-  foreach iterm [$leaf getITerms] {
-    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
-      lappend reference [arrival $iterm]
-    }
-  }
-  if { [llength $reference] == 0 } {
-    set reference [list $ungated_mean]
-  }
-  set gated {}
-  foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend gated [arrival $iterm]
-    }
-  }
-  set late [expr { [tcl::mathop::+ {*}$gated] / [llength $gated] \
-    - [tcl::mathop::+ {*}$reference] / [llength $reference] }]
-  set gain [expr { [arrival [$copy findITerm CLK]] - [arrival [$leaf_driver findITerm A]] }]
-  if { $late > 0.5 * $gain && (![dict exists $taken $parent] || [dict get $taken $parent] < 12) } {
-    [$copy findITerm CLK] disconnect
-    [$copy findITerm CLK] connect $parent
-    dict incr taken $parent
-    incr moved_gates
-  }
-}
-estimate_parasitics -placement
-utl::info FLW 62 "$moved_gates clock gates moved to the net above their leaf"
-
+# SRAMs on the register tree
+# Each SRAM gets a buffer of its own beside its clock pin (25 fF). It is fed from a net of the
+# ungated tree above the leaves, whose edges stay sharp under a long stub, chosen so that its
+# arrival with that buffer and the stub comes nearest the registers' mean at SS. The estimate
+# takes the buffer at 50 ps and the stub at M5's RC with some loss of edge. Only nets driven
+# within 120 um are taken, and an SRAM with none so near takes the nearest.
 proc ungated_nets { net } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -273,13 +106,6 @@ proc ungated_nets { net } {
   }
   return $found
 }
-
-# SRAMs on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin (25 fF). It is fed from a net of the
-# ungated tree above the leaves, whose edges stay sharp under a long stub, chosen so that its
-# arrival with that buffer and the stub comes nearest the registers' mean at SS. The estimate
-# takes the buffer at 50 ps and the stub at M5's RC with some loss of edge. Only nets driven
-# within 120 um are taken, and an SRAM with none so near takes the nearest.
 set candidates {}
 foreach net [ungated_nets $root_net] {
   set registers [lmap load [$net getITerms] {
@@ -466,62 +292,13 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 
-# Early leaves
-# The tree builder balances its leaves only coarsely: on the registers alone they spread over
-# 145 ps at SS, most of it leaves that come early. A leaf whose registers come more than 20 ps
-# before their clock's mean on average gets a BUFx4 ahead of its driver, round by round, as
-# long as its latest register stays within 40 ps after the mean.
-set delay_buffer [buffer_named BUFx4_*]
-set balanced 0
-for { set round 0 } { $round < 3 } { incr round } {
-  set leaves [dict create]
-  dict for {clock pins} [::clock_arrival::latencies] {
-    set times [dict create]
-    dict for {pin corners} $pins {
-      dict set times $pin [sta::time_sta_ui [dict get $corners SS]]
-    }
-    set values [dict values $times]
-    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-    dict for {pin time} $times {
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if { $driver == "NULL" } {
-        continue
-      }
-      dict lappend leaves [[$driver getInst] getName] [list [$driver getInst] $time $mean]
-    }
-  }
-  set changed 0
-  dict for {key members} $leaves {
-    set times [lmap member $members { lindex $member 1 }]
-    lassign [lindex $members 0] inst unused mean
-    set average [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-    if { $average > $mean - 20.0 || [tcl::mathfunc::max {*}$times] + 25.0 > $mean + 40.0 } {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^(BUF|ICG)} $master] || $inst == $register_gate } {
-      continue
-    }
-    set input [$inst findITerm [expr { [string match ICG* $master] ? "CLK" : "A" }]]
-    lassign [$input getAvgXY] ok x y
-    insert_buffer -buffer_cell $delay_buffer -buffer_name clock_delay -net_name clock_delay_net \
-      -load_pins [get_pins [string map {\\ {}} [$input getName]]] \
-      -location [microns [expr { $x - 1000 }] $y]
-    incr changed
-  }
-  incr balanced $changed
-  estimate_parasitics -placement
-  if { $changed == 0 } {
-    break
-  }
-}
-
 # Early port registers
 # The tree builder balances leaves only coarsely, and whole leaves of port registers, such as
 # the disparity beat registers, came 70 ps ahead of the mean, against the specification's
 # window of 5% of the period. A leaf whose port registers come more than 25 ps early gets a
 # BUFx4 ahead of its driver, round by round, as long as its latest register stays 25 ps
 # inside the window's far side.
+set delay_buffer [buffer_named BUFx4_*]
 set port_registers [port_registers]
 set delayed 0
 for { set round 0 } { $round < 4 } { incr round } {
@@ -573,51 +350,6 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 
-# Late port registers
-# A port register behind a gate copy comes one gate delay after its leaf, and the disparity
-# beat registers, whose leaves hold gated registers alone, came 60 ps after the mean at
-# sign-off, over the specification's window of 5% of the period. A copy whose port registers
-# come more than 25 ps after their clock's mean moves to the net above its driver, round by
-# round.
-set lifted 0
-for { set round 0 } { $round < 3 } { incr round } {
-  set late_copies [dict create]
-  dict for {clock pins} [::clock_arrival::latencies] {
-    set times [dict create]
-    dict for {pin corners} $pins {
-      dict set times $pin [sta::time_sta_ui [dict get $corners SS]]
-    }
-    set values [dict values $times]
-    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-    dict for {pin time} $times {
-      if { $time < $mean + 25.0 || ![dict exists $port_registers [get_full_name [$pin instance]]] } {
-        continue
-      }
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
-        && [$driver getInst] != $register_gate } {
-        dict set late_copies [[$driver getInst] getName] [$driver getInst]
-      }
-    }
-  }
-  set changed 0
-  dict for {name copy} $late_copies {
-    set feed [[[$copy findITerm CLK] getNet] getFirstOutput]
-    if { $feed == "NULL" || ![regexp {^BUF} [[[$feed getInst] getMaster] getName]] } {
-      continue
-    }
-    set above [[[$feed getInst] findITerm A] getNet]
-    [$copy findITerm CLK] disconnect
-    [$copy findITerm CLK] connect $above
-    incr changed
-  }
-  incr lifted $changed
-  estimate_parasitics -placement
-  if { $changed == 0 } {
-    break
-  }
-}
-
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -630,9 +362,7 @@ set stream [open $reports/cts_clock.rpt a]
 puts $stream "\nreg_clk delayed by $chain buffers after its gate"
 puts $stream "$split repeaters on long leaf wires"
 puts $stream "$resized clock drivers sized up for clock edges over $slew_limit ps at SS"
-puts $stream "$balanced delay buffers ahead of early leaves"
 puts $stream "$delayed delay buffers ahead of early port-register leaves"
-puts $stream "$lifted gate copies of late port registers moved up a level"
 close $stream
 
 # Electrical and setup repair in the func mode
@@ -644,16 +374,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Hold repair at both corners, in the func mode and then the shift mode
 # Only the RVT delay cells are freed, since they give the most delay and leave the SLVT
 # share alone.
-# Repair takes HB4xp67 for every fix, so each new cell is then sized to its own need.
 set hold_cells [lsearch -all -inline $::tech_hold_cells *_R]
 unset_dont_use $hold_cells
 set stream [open $reports/cts_hold.rpt w]
 foreach mode {func shift} {
   read_mode $mode
   set before [llength [$block getInsts]]
-  set existing [hold_cell_names]
   repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
-  size_hold_cells [hold_cell_names $existing] 10 $setup_margin
   puts $stream [format "%-5s %5d cells added" $mode [expr { [llength [$block getInsts]] - $before }]]
 }
 close $stream

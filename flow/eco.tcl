@@ -84,34 +84,6 @@ proc touch { net } {
   }
 }
 
-# Net signatures
-# A net's wires stay valid only while its pins stay where they were. Repair tries edits and
-# takes some back, and legalization may move a cell that was not locked: in run 020 a trial
-# on the scan input scan_in[4] left the port's net without its wires and off the list of
-# touched nets, and routing stopped on it (FLW-0094). Each net's wire, pins and pin places are
-# therefore recorded as the session starts, and every net whose record differs at its end is
-# touched as well.
-proc net_signatures { } {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set pins [list [expr { [$net getWire] != "NULL" }]]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-        [$inst getOrient] [[$inst getMaster] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-set start_signatures [net_signatures]
-
 # Port registers outside the skew window
 # The tree stage delays early leaves, but registers come late behind a long-leaf repeater or a
 # small clock gate (run 007: trace-back registers at +57 ps against 56.1, on global-route and
@@ -312,20 +284,6 @@ if { $corner == "SS" } {
   set clock_buffer [lindex $::tech_clock_buffers 0]
   set index 0
   dict for {name sinks} $slow {
-    # A clock gate or buffer whose own load makes the edge slow is sized up instead. A BUFx4
-    # put behind a gate copy of 26 registers was slow again in the next round, and three
-    # rounds chained three of them (run 020).
-    set net [[lindex $sinks 0 0] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    set bigger [next_size [[$driver getMaster] getName]]
-    if { $bigger != "" && [regexp {^(ICG|BUF)} [[$driver getMaster] getName]] \
-      && $driver != [register_clock_gate] } {
-      touch $net
-      $driver swapMaster [[ord::get_db] findMaster $bigger]
-      lappend sized [format "%-40s %s for %d slow pins of %s" [$driver getName] $bigger \
-        [llength $sinks] $name]
-      continue
-    }
     set sum_x 0
     set sum_y 0
     set pins {}
@@ -512,191 +470,6 @@ if { [llength $edge_changes] > 0 } {
   puts $stream [join $edge_changes \n]
 }
 
-# Setup repair at SS
-# Each round's hold cells and rerouted clock nets move SS setup by a few picoseconds: in run
-# 020 the worst path (the trace-back's read_bin to pointer) went from +1.9 to -2.1 and -3.6
-# ps over two rounds, its launch clock 5.5 ps later and its logic unchanged, since the FF
-# session that adds the hold cells does not see SS. The SS session therefore sizes cells on
-# paths under a 10 ps margin, which leaves room for the FF session and the routing that
-# follow. Only cell sizes and threshold flavours change: a new net here would have no
-# parasitics, and a resized cell's nets keep their extracted ones. repair_timing is not used
-# for it: on a merged database its first resize stopped the session (signal 11 in the global
-# router's callback, run 021), so each path's cells are tried here one master at a time,
-# and a change is kept only if the endpoint gains and no load pin on the cell's nets falls
-# below the margin or loses setup where it was below.
-proc setup_masters { master } {
-  # The faster flavours of the same cell, then larger drives of each flavour
-  if { ![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master -> base flavour] } {
-    return {}
-  }
-  set flavours [lrange {R L SL} [lsearch {R L SL} $flavour] end]
-  set masters {}
-  foreach other [lrange $flavours 1 end] {
-    lappend masters ${base}_ASAP7_75t_$other
-  }
-  foreach other $flavours {
-    set larger [larger_master ${base}_ASAP7_75t_$other 1]
-    if { $larger ne "" } {
-      lappend masters $larger
-    }
-  }
-  set usable {}
-  foreach candidate $masters {
-    if { $candidate ni $::tech_dont_use && [[ord::get_db] findMaster $candidate] != "NULL" } {
-      lappend usable $candidate
-    }
-  }
-  return $usable
-}
-proc setup_watched_pins { inst } {
-  set pins [dict create]
-  foreach pin [get_pins -of_objects $inst] {
-    set net [$pin net]
-    if { $net == "NULL" } {
-      continue
-    }
-    foreach other [get_pins -quiet -of_objects $net] {
-      if { [$other is_load] } {
-        dict set pins [get_full_name $other] [get_property $other slack_max]
-      }
-    }
-  }
-  return $pins
-}
-proc setup_fits { before margin } {
-  dict for {name slack} $before {
-    set new [get_property [sta::find_pin $name] slack_max]
-    if { $new < min($slack, $margin) - 1e-3 } {
-      return 0
-    }
-  }
-  return 1
-}
-proc endpoint_slack { name } {
-  set pin [sta::find_pin $name]
-  if { $pin == "NULL" } {
-    set pin [get_ports $name]
-  }
-  return [get_property $pin slack_max]
-}
-proc size_for_setup { margin passes } {
-  set changes {}
-  for { set pass 0 } { $pass < $passes } { incr pass } {
-    # A path found before a cell changes is freed by the timer's next update, so each path
-    # is read into names first.
-    set paths {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 20 \
-      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-      set drivers {}
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if { [$pin is_driver] && ![$pin is_top_level_port] } {
-          lappend drivers [get_full_name [$pin instance]]
-        }
-      }
-      lappend paths [list [get_full_name [get_property $path_end endpoint]] $drivers]
-    }
-    set gained 0
-    foreach path $paths {
-      lassign $path endpoint_name drivers
-      foreach inst_name $drivers {
-        set inst [sta::find_instance $inst_name]
-        set db_inst [sta::sta_to_db_inst $inst]
-        set master [[$db_inst getMaster] getName]
-        # Registers, latches, clock gates, macros and cells kept from repair stay
-        if { [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock] \
-          || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] } {
-          continue
-        }
-        set slack [endpoint_slack $endpoint_name]
-        if { $slack >= $margin } {
-          break
-        }
-        set before [setup_watched_pins $inst]
-        set best $master
-        set best_slack $slack
-        foreach trial [setup_masters $master] {
-          replace_cell $inst $trial
-          set new_slack [endpoint_slack $endpoint_name]
-          if { $new_slack > $best_slack + 0.2 && [setup_fits $before $margin] } {
-            set best $trial
-            set best_slack $new_slack
-          }
-        }
-        replace_cell $inst $best
-        if { $best != $master } {
-          incr gained
-          lappend changes [format "%-36s %s -> %s  (%s %+.1f -> %+.1f ps)" [get_full_name $inst] \
-            $master $best $endpoint_name $slack $best_slack]
-        }
-      }
-    }
-    if { $gained == 0 } {
-      break
-    }
-  }
-  return $changes
-}
-set setup_margin 15.0
-if { $corner == "SS" } {
-  set worst_setup [sta::worst_slack -max -scene $corner]
-  if { $worst_setup < $setup_margin } {
-    set setup_changes [size_for_setup $setup_margin 10]
-    # After trial swaps the timer's running worst slack can be stale (it read -574.7 ps where
-    # every path report gave +13.1), so the constraints are read again before it is taken.
-    read_mode func
-    puts $stream [format "\nsetup repair by sizing: worst setup %+.1f -> %+.1f ps at SS, %d cells" \
-      $worst_setup [sta::worst_slack -max -scene $corner] [llength $setup_changes]]
-    if { [llength $setup_changes] > 0 } {
-      puts $stream [join $setup_changes \n]
-    }
-  } else {
-    puts $stream [format "\nno setup repair needed (worst setup %+.1f ps at SS)" $worst_setup]
-  }
-}
-
-# Nets of the SS paths under 30 ps
-# The FF session's hold cells do not see SS. The SS session lists the nets of its paths
-# under 30 ps, and the FF session keeps its hold cells off them, so that no hold cell splits
-# an SS-critical net. It does not keep the new cells' wires away: in run 021 a 17-load
-# buffer net on the trace-back's pointer paths, kept off and not routed again, gained 3.3 fF
-# of coupling to the second round's new wires, and SS setup fell from +20.0 to +4.0 ps,
-# which the next round's SS session won back.
-if { $corner == "SS" } {
-  set critical [dict create]
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
-    -endpoint_path_count 1 -slack_max 30.0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-        dict set critical [$net getName] 1
-      }
-    }
-  }
-  set critical_stream [open $results/[file rootname $::env(ECO_NETS)].critical w]
-  puts -nonewline $critical_stream [join [dict keys $critical] \n]
-  close $critical_stream
-  puts $stream "\n[dict size $critical] nets on SS paths under 30 ps kept from the FF session's hold cells"
-}
-set protected {}
-if { $corner == "FF" && [info exists ::env(ECO_NETS_IN)] } {
-  set critical_file $results/[file rootname $::env(ECO_NETS_IN)].critical
-  if { ![file exists $critical_file] } {
-    utl::error FLW 63 "$critical_file, the SS session's list of critical nets, is missing"
-  }
-  set critical_stream [open $critical_file]
-  foreach name [split [string trim [read $critical_stream]] \n] {
-    set net [$block findNet $name]
-    if { $name ne "" && $net != "NULL" && ![$net isDoNotTouch] } {
-      $net setDoNotTouch 1
-      lappend protected $net
-    }
-  }
-  close $critical_stream
-  puts $stream "\n[llength $protected] nets on SS paths under 30 ps kept from hold cells"
-}
-
 # Hold repair
 # The margin keeps 5 ps over the extracted figure, since sign-off's extraction reads the
 # same rules. Setup keeps no margin here: repair must not cost setup at all.
@@ -713,9 +486,6 @@ if { $worst_hold < $hold_margin } {
   read_mode func
 } else {
   puts $stream "\nno hold repair needed"
-}
-foreach net $protected {
-  $net setDoNotTouch 0
 }
 set added {}
 set resized {}
@@ -746,27 +516,11 @@ if { [llength $added] + [llength $resized] > 0 } {
       lappend locked $inst
     }
   }
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-  }
   global_connect
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  # Cells that legalization moved although they were neither new nor resized (such as cells
-  # that were not PLACED, and so not locked) count as changed too.
-  set shifted {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $places [$inst getName]] && $inst ni $added && $inst ni $resized \
-      && [dict get $places [$inst getName]] != [list [$inst getLocation] [$inst getOrient]] } {
-      lappend shifted $inst
-    }
-  }
-  puts $stream "[llength $shifted] other cells moved by legalization:\
-    [lrange [lmap inst $shifted { $inst getName }] 0 19]"
-  lappend resized {*}$shifted
   foreach inst [concat $added $resized] {
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
@@ -852,20 +606,6 @@ proc touch_nets_over { insts } {
 if { [llength $added] + [llength $resized] > 0 } {
   puts $stream "[touch_nets_over [concat $added $resized]] nets with M1 or M2 on the changed cells"
 }
-
-# Nets whose wire, pins or pin places changed in this session
-set changed_nets {}
-dict for {name signature} [net_signatures] {
-  if { [dict exists $touched $name] } {
-    continue
-  }
-  if { ![dict exists $start_signatures $name] \
-    || [dict get $start_signatures $name] != $signature } {
-    touch [$block findNet $name]
-    lappend changed_nets $name
-  }
-}
-puts $stream "[llength $changed_nets] nets changed outside the edits: [lrange $changed_nets 0 19]"
 
 # The touched nets lose their wires, and eco_route.tcl routes them with every other wire
 # held. The list of touched nets takes in the earlier session's.

@@ -1,7 +1,6 @@
 # Global and detailed routing of stixel
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/hold_cells.tcl
 read_corners
 
 read_db $::env(RESULTS)/5_2_cts.odb
@@ -56,17 +55,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 reroute_moved
 
 # Hold repair at both corners, in the func mode and then the shift mode
-# New cells are sized to their need, but not removed, since a net merged by a removal would
-# have no route.
 set hold_cells [lsearch -all -inline $::tech_hold_cells *_R]
 unset_dont_use $hold_cells
 set stream [open $reports/grt_hold.rpt w]
 foreach mode {func shift} {
   read_mode $mode
   set before [llength [$block getInsts]]
-  set existing [hold_cell_names]
   repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
-  size_hold_cells [hold_cell_names $existing] 10 $setup_margin 0
   puts $stream [format "%-5s %5d cells added" $mode [expr { [llength [$block getInsts]] - $before }]]
 }
 close $stream
@@ -91,22 +86,8 @@ check_macros
 write_stage $::env(RESULTS)/5_3_grt.odb
 
 # Detailed routing starts only from nearly met timing. Beyond 5% of the period the paths in
-# grt_paths.rpt need a fix upstream, not a router run. Paths captured by reg_clk are left to
-# the one-corner figures that follow the stage: in this two-corner session the register
-# clock's latency mixes the corners, and its AXI4-Lite outputs read -60 ps here where one
-# corner gives +91 ps (run 019).
-set wns ""
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
-  if { [get_name [$path_end target_clk]] != "reg_clk" } {
-    set slack [sta::time_sta_ui [$path_end slack]]
-    if { $wns == "" || $slack < $wns } {
-      set wns $slack
-    }
-  }
-}
-if { $wns == "" } {
-  utl::error FLW 51 "no setup path outside reg_clk at global route"
-}
+# grt_paths.rpt need a fix upstream, not a router run.
+set wns [sta::worst_slack -max -scene SS]
 if { $wns < -0.05 * $period } {
   utl::error FLW 50 [format "setup WNS at global route is %.1f ps" $wns]
 }

@@ -2,15 +2,15 @@ name,figure,value
 stixel,bench_column_cycles,146
 stixel,bench_frame_cycles,71177
 stixel,bench_traceback_step_cycles,2
-stixel,cell_area_um2,7166.74
+stixel,cell_area_um2,7173.17
 stixel,core_area_um2,66135.6
 stixel,die_area_um2,68390
 stixel,excepted_endpoints,0
 stixel,exceptions,4
-stixel,hold_slack_ns,0.002723
+stixel,hold_slack_ns,0.00469
 stixel,period_ns,1.122
-stixel,power_mw,74.4185
-stixel,setup_slack_ns,0.023031
+stixel,power_mw,72.7048
+stixel,setup_slack_ns,0.030675
 stixel,synth_cells,43970
-stixel,timed_endpoints,34517
-stixel,wire_length_um,590500
+stixel,timed_endpoints,32573
+stixel,wire_length_um,616416
