@@ -224,8 +224,8 @@ signoff-early: $(RESULTS)/5_1_global.odb
 ci: test-model signoff-function ci-flow signoff-early
 
 # Revision 2 sources
-# The patches in eco/ applied to a copy of the RTL, bench, model and case generator under
-# build/rev2, with its own design.json and bench cases. A patch that fails to apply stops the
+# The patches in eco/ applied to a copy of the RTL, bench, model, case generator and design.json
+# under build/rev2, whose design.json then names the copy's files, and the copy's bench cases. A patch that fails to apply stops the
 # make.
 REV2 := $(BUILD)/rev2
 REV2_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -237,11 +237,11 @@ $(BUILD)/stamps/rev2_sources: FORCE
 $(REV2)/design.json: $(BUILD)/stamps/rev2_sources
 	rm -rf $(REV2)
 	mkdir -p $(REV2)/tests
-	cp -r rtl tb model $(REV2)/
+	cp -r rtl tb model design.json $(REV2)/
 	cp tests/gen_cases.py $(REV2)/tests/
 	for patch in $(REV2_PATCHES); do patch -s -p1 -d $(REV2) < $$patch || exit 1; done
 	python3 $(REV2)/tests/gen_cases.py
-	python3 scripts/rev2_design.py design.json $(REV2) $@
+	python3 scripts/rev2_design.py $@ $(REV2) $@
 
 .PHONY: rev2-sources
 rev2-sources: $(REV2)/design.json
