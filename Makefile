@@ -205,8 +205,9 @@ clean-flow:
 	  $(RESULTS)
 
 # Landing checks
-# Function (lock, design, bench, mutants, coverage), the model's own tests, the flow through
-# global placement with its checks, and sign-off's early look at the placed database.
+# Function (lock, design, bench, mutants, coverage) of both revisions, the model's own tests,
+# the flow through global placement with its checks, sign-off's early look at the placed
+# database, and revision 2's synthesis with the early look at its netlist.
 SIGNOFF_CONFIG := signoff/stixel.toml
 SIGNOFF_CORES := 8
 
@@ -221,7 +222,7 @@ signoff-function:
 signoff-early: $(RESULTS)/5_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-ci: test-model signoff-function ci-flow signoff-early
+ci: test-model signoff-function rev2-function ci-flow signoff-early rev2-early
 
 # Revision 2 sources
 # The patches in eco/ applied to a copy of the RTL, bench, model, case generator and design.json
@@ -235,7 +236,7 @@ $(BUILD)/stamps/rev2_sources: FORCE
 	$(call stamp,$(REV2_SOURCES) $(REV2_PATCHES) scripts/rev2_design.py)
 
 $(REV2)/design.json: $(BUILD)/stamps/rev2_sources
-	rm -rf $(REV2)
+	rm -rf $(addprefix $(REV2)/,rtl tb model tests design.json)
 	mkdir -p $(REV2)/tests
 	cp -r rtl tb model design.json $(REV2)/
 	cp tests/gen_cases.py $(REV2)/tests/
@@ -245,6 +246,165 @@ $(REV2)/design.json: $(BUILD)/stamps/rev2_sources
 
 .PHONY: rev2-sources
 rev2-sources: $(REV2)/design.json
+
+# Revision 2 synthesis, by the same ORFS step and settings as revision 1's
+REV2_FLOW := $(REV2)/flow
+REV2_RESULTS := $(REV2_FLOW)/results
+REV2_ORFS := $(abspath $(REV2_FLOW)/orfs)
+REV2_RTL := $(addprefix $(REV2)/,$(RTL_FILES))
+
+$(BUILD)/stamps/rev2_synth: $(REV2)/design.json $(TECH_MK) FORCE
+	$(call stamp,flow/config.mk flow/synth.tcl $(TECH_MK) $(SDC_FILE) $(REV2_RTL))
+
+$(REV2_RESULTS)/1_synth.v: $(BUILD)/stamps/rev2_synth
+	@mkdir -p $(REV2_FLOW)/logs $(REV2_RESULTS)
+	$(ORFS_MAKE) WORK_HOME=$(REV2_ORFS) clean_synth > /dev/null
+	SECONDS=0; $(ORFS_MAKE) WORK_HOME=$(REV2_ORFS) VERILOG_FILES="$(abspath $(REV2_RTL))" synth \
+	  > $(REV2_FLOW)/logs/synth.log 2>&1; status=$$?; \
+	  echo "synth $$SECONDS s" | tee $(REV2_FLOW)/logs/synth.time; exit $$status
+	cp $(REV2_ORFS)/results/asap7/stixel/base/1_2_yosys.v $@
+
+.PHONY: rev2-synth
+rev2-synth: $(REV2_RESULTS)/1_synth.v
+
+# Revision 2 ECO on release 1.0's final database
+# flow/rev2_cones.py finds the cones that differ between the two synthesized netlists, and
+# flow/rev2_patch.tcl takes them into the database. The touched nets are routed with every
+# other wire held, then two repair rounds follow, each on the extraction of its input, and
+# the finishing stage fills and writes the GDS. Each step keeps its database under
+# build/rev2/flow/results.
+REV2_STAGE_ENV := $(STAGE_ENV) FLOW_BUILD=$(abspath $(REV2_FLOW)) \
+  RESULTS=$(abspath $(REV2_RESULTS)) NETLIST=$(abspath $(REV2_RESULTS))/1_synth.v
+
+define rev2_stage
+	@mkdir -p $(REV2_FLOW)/logs $(REV2_FLOW)/reports $(REV2_RESULTS)
+	SECONDS=0; $(REV2_STAGE_ENV) $(2) openroad -no_init -exit -threads $(NUM_CORES) \
+	  -log $(REV2_FLOW)/logs/$(1)$(3).log flow/$(1).tcl > $(REV2_FLOW)/logs/$(1)$(3).out 2>&1; \
+	  status=$$?; echo "$(1)$(3) $$SECONDS s" | tee $(REV2_FLOW)/logs/$(1)$(3).time; \
+	  tail -n 5 $(REV2_FLOW)/logs/$(1)$(3).out; exit $$status
+endef
+
+$(BUILD)/stamps/rev2_plan: $(REV2_RESULTS)/1_synth.v $(NETLIST) $(TECH_TCL) FORCE
+	$(call stamp,flow/rev2_cones.py $(TECH_TCL) $(NETLIST) $(REV2_RESULTS)/1_synth.v)
+
+$(REV2_RESULTS)/patch_plan.tcl: $(BUILD)/stamps/rev2_plan
+	@mkdir -p $(REV2_FLOW)/reports
+	echo 'source $(TECH_TCL); puts [join $$::tech_libs(SS) \n]' | tclsh > $(REV2_FLOW)/liberty_ss.txt
+	python3 flow/rev2_cones.py $(NETLIST) $(REV2_RESULTS)/1_synth.v $@.partial \
+	  $(REV2_FLOW)/reports/cones.rpt $(REV2_FLOW)/liberty_ss.txt \
+	  $$(echo 'source $(TECH_TCL); puts [concat $$::tech_cell_lefs $$::tech_macro_lefs]' | tclsh)
+	mv $@.partial $@
+
+$(BUILD)/stamps/rev2_patch: $(REV2_RESULTS)/patch_plan.tcl $(RESULTS)/6_final.odb FORCE
+	$(call stamp,flow/rev2_patch.tcl flow/rev2_wires.tcl flow/eco_route.tcl flow/eco_merge.tcl \
+	  flow/def_routes.tcl flow/wire_shapes.tcl $(COMMON_TCL) $(REV2_RESULTS)/patch_plan.tcl \
+	  $(RESULTS)/6_final.odb)
+
+$(REV2_RESULTS)/7_2_patched.odb: $(BUILD)/stamps/rev2_patch
+	$(call rev2_stage,rev2_patch,START_DB=$(abspath $(RESULTS))/6_final.odb \
+	  PATCH_PLAN=$(abspath $(REV2_RESULTS))/patch_plan.tcl PATCH_OUTPUT=7_1_patch.odb \
+	  PATCH_DEF=7_1_patch.def PATCH_NETS=patch.nets PATCH_REPORT=patch.rpt)
+	$(call rev2_stage,eco_route,ECO_DEF=7_1_patch.def ECO_NETS=patch.nets \
+	  ECO_ROUTED=7_1_patch_routed.def ECO_REPORT=patch_route.rpt,_patch)
+	$(call rev2_stage,eco_merge,ECO_INPUT=7_1_patch.odb ECO_ROUTED=7_1_patch_routed.def \
+	  ECO_OUTPUT=7_2_patched.odb ECO_REPORT=patch_route.rpt,_patch)
+
+# A repair round, as the base ECO stage's: the input's extraction, an SS and then an FF
+# session on it, routing of the touched nets and the merge. Arguments: the input database,
+# the round's name and the output database, under build/rev2/flow/results.
+define rev2_round
+	$(call rev2_stage,extract,EXTRACT_DB=$(1) EXTRACT_SPEF=$(basename $(1)).spef,_$(2))
+	$(call rev2_stage,rev2_repair,ECO_CORNER=SS ECO_INPUT=$(1) ECO_SPEF=$(basename $(1)).spef \
+	  ECO_OUTPUT=7_$(2)_ss.odb ECO_NETS=$(2)_ss.nets ECO_REPORT=$(2)_ss.rpt,_$(2)_ss)
+	$(call rev2_stage,rev2_repair,ECO_CORNER=FF ECO_INPUT=7_$(2)_ss.odb \
+	  ECO_SPEF=$(basename $(1)).spef ECO_NETS_IN=$(2)_ss.nets ECO_NETS=$(2).nets \
+	  ECO_OUTPUT=7_$(2)_edit.odb ECO_DEF=7_$(2)_edit.def ECO_REPORT=$(2)_ff.rpt,_$(2)_ff)
+	$(call rev2_stage,eco_route,ECO_DEF=7_$(2)_edit.def ECO_NETS=$(2).nets \
+	  ECO_ROUTED=7_$(2)_routed.def ECO_REPORT=$(2)_route.rpt,_$(2))
+	$(call rev2_stage,eco_merge,ECO_INPUT=7_$(2)_edit.odb ECO_ROUTED=7_$(2)_routed.def \
+	  ECO_OUTPUT=$(3) ECO_REPORT=$(2)_route.rpt,_$(2))
+endef
+
+REV2_REPAIR_TCL := flow/rev2_repair.tcl flow/rev2_wires.tcl flow/corner.tcl flow/extract.tcl \
+  flow/net_names.tcl flow/eco_route.tcl flow/eco_merge.tcl flow/def_routes.tcl \
+  flow/wire_shapes.tcl $(COMMON_TCL)
+
+$(BUILD)/stamps/rev2_repair_1: $(REV2_RESULTS)/7_2_patched.odb FORCE
+	$(call stamp,$(REV2_REPAIR_TCL) $<)
+
+$(REV2_RESULTS)/7_3_repair_1.odb: $(BUILD)/stamps/rev2_repair_1
+	$(call rev2_round,7_2_patched.odb,repair_1,7_3_repair_1.odb)
+
+# The finishing stage reads 5_5_eco.odb, so the last round writes that name
+$(BUILD)/stamps/rev2_repair_2: $(REV2_RESULTS)/7_3_repair_1.odb FORCE
+	$(call stamp,$(REV2_REPAIR_TCL) $<)
+
+$(REV2_RESULTS)/5_5_eco.odb: $(BUILD)/stamps/rev2_repair_2
+	$(call rev2_round,7_3_repair_1.odb,repair_2,5_5_eco.odb)
+
+$(BUILD)/stamps/rev2_finish: $(REV2_RESULTS)/5_5_eco.odb FORCE
+	$(call stamp,flow/finish.tcl flow/net_names.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
+
+$(REV2_RESULTS)/6_final.odb $(REV2_RESULTS)/6_final.gds &: $(BUILD)/stamps/rev2_finish
+	$(call rev2_stage,finish)
+	@rm -f $(REV2_FLOW)/reports/finish_timing.rpt
+	@for corner in SS FF; do \
+	  $(REV2_STAGE_ENV) TIMING_DB=$(abspath $(REV2_RESULTS))/6_final.odb \
+	    TIMING_WIRES=$(abspath $(REV2_RESULTS))/6_final.spef TIMING_CORNER=$$corner \
+	    TIMING_REPORT=$(abspath $(REV2_FLOW))/reports/finish_timing_$$corner.rpt \
+	    openroad -no_init -exit -threads 4 -log $(REV2_FLOW)/logs/finish_timing_$$corner.log \
+	    flow/stage_timing.tcl > $(REV2_FLOW)/logs/finish_timing_$$corner.out 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	cat $(REV2_FLOW)/reports/finish_timing_SS.rpt $(REV2_FLOW)/reports/finish_timing_FF.rpt \
+	  > $(REV2_FLOW)/reports/finish_timing.rpt
+
+.PHONY: rev2-patch rev2-gds
+rev2-patch: $(REV2_RESULTS)/7_2_patched.odb
+rev2-gds: $(REV2_RESULTS)/6_final.gds
+
+# Revision 2 sign-off, and the project's own scripts on its final database
+REV2_SIGNOFF_CONFIG := signoff/stixel_rev2.toml
+REV2_SIGNOFF_OUT := $(BUILD)/signoff/stixel_rev2
+REV2_VIEWS := $(REV2)/views
+
+.PHONY: rev2-function rev2-early rev2-signoff-full rev2-stage-signoff rev2-views rev2-view-timing \
+  rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir
+rev2-function: $(REV2)/design.json
+	signoff run $(REV2_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/rev2_function -j $(SIGNOFF_CORES)
+
+rev2-early: $(REV2_RESULTS)/1_synth.v
+	signoff run $(REV2_SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/rev2_early \
+	  -j $(SIGNOFF_CORES)
+
+rev2-signoff-full: $(REV2_RESULTS)/6_final.gds $(REV2)/design.json
+	signoff run $(REV2_SIGNOFF_CONFIG) --out $(REV2_SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+
+rev2-stage-signoff:
+	python3 scripts/compare_stage_signoff.py $(REV2_FLOW)/reports/finish_timing.rpt \
+	  $(REV2_SIGNOFF_OUT)/report.json
+
+rev2-views:
+	$(MAKE) --no-print-directory views VIEW_RESULTS=$(REV2_RESULTS) VIEWS=$(REV2_VIEWS) \
+	  VIEW_ENV="$(REV2_STAGE_ENV)"
+
+rev2-view-timing:
+	$(MAKE) --no-print-directory view-timing VIEWS=$(REV2_VIEWS) VIEW_ENV="$(REV2_STAGE_ENV)"
+
+rev2-check-scan: $(REV2_RESULTS)/6_final.odb
+	DFT_DIR=$(REV2)/dft FLOW_HOME=$(FLOW_HOME) scripts/check_scan.sh $<
+
+rev2-check-xprop: $(REV2)/design.json
+	XPROP_DIR=$(REV2)/xprop FLOW_HOME=$(FLOW_HOME) scripts/check_xprop.sh $(REV2_RTL)
+
+rev2-check-final: $(REV2_RESULTS)/6_final.odb
+	REQUIRE_SCAN=1 FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TECH_TCL=$(TECH_TCL) \
+	  openroad -no_init -exit -db $< scripts/check_floorplan.tcl
+	openroad -no_init -exit -db $< scripts/check_vt_share.tcl
+
+rev2-shift-ir: $(REV2_RESULTS)/6_final.odb
+	SHIFT_IR_DIR=$(REV2)/shift_ir FLOW_HOME=$(FLOW_HOME) TECH_TCL=$(TECH_TCL) \
+	  scripts/shift_ir.sh $< $(REV2_RESULTS)/6_final.spef
 
 # Layout picture for the README, made from the finishing stage's image of the routed block
 runs/layout.png: $(FLOW_BUILD)/reports/final.png
@@ -460,16 +620,18 @@ shift-ir:
 # resolved constraints, each written by an OpenROAD session of one corner and mode.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_RESULTS := $(RESULTS)
+VIEW_ENV := $(STAGE_ENV)
 
 .PHONY: views
-views: $(RESULTS)/6_final.gds
+views: $(VIEW_RESULTS)/6_final.gds
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/work
 	@status=0; \
 	for part in model early constraints; do \
 	  for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	    name=$${part}_$${mode}_$$corner; \
-	    $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_PART=$$part VIEW_CORNER=$$corner \
+	    $(VIEW_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_PART=$$part VIEW_CORNER=$$corner \
 	      VIEW_MODE=$$mode openroad -no_init -exit -threads 2 -log $(VIEWS)/work/$$name.log \
 	      flow/views.tcl > $(VIEWS)/work/$$name.out 2>&1 & \
 	  done; done; \
@@ -480,10 +642,10 @@ views: $(RESULTS)/6_final.gds
 	  python3 scripts/merge_view_checks.py $(VIEWS)/stixel_$${mode}_$$corner.lib \
 	    $(VIEWS)/stixel_$${mode}_$${corner}_early.lib || exit 1; \
 	done; done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/stixel.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/stixel.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/stixel.spef
-	python3 scripts/check_views.py $(VIEWS) $(RESULTS)/6_final.def
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/stixel.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/stixel.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/stixel.spef
+	python3 scripts/check_views.py $(VIEWS) $(VIEW_RESULTS)/6_final.def
 
 # Port slacks through the timing views against the routed block's own, at each corner
 .PHONY: view-timing
@@ -491,7 +653,7 @@ view-timing:
 	@rm -rf $(VIEWS)/timing
 	@mkdir -p $(VIEWS)/timing
 	@for corner in $(VIEW_CORNERS); do for side in block view; do \
-	  $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CHECK_DIR=$(abspath $(VIEWS))/timing \
+	  $(VIEW_ENV) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CHECK_DIR=$(abspath $(VIEWS))/timing \
 	    VIEW_CORNER=$$corner VIEW_SIDE=$$side openroad -no_init -exit -threads 2 \
 	    -log $(VIEWS)/timing/$${side}_$$corner.log scripts/compare_view_timing.tcl \
 	    > $(VIEWS)/timing/$${side}_$$corner.out 2>&1 || { tail -n 3 $(VIEWS)/timing/$${side}_$$corner.out; exit 1; }; \
@@ -499,16 +661,17 @@ view-timing:
 	python3 scripts/view_timing_summary.py $(VIEWS)/timing $(VIEW_CORNERS)
 
 # Sign-off
-# The whole level from this checkout to GDS, then every sign-off check in both modes and the
-# project's own scripts on the final database. Every step runs, and the target fails if any
+# Release 1.0 and revision 2 from this checkout to GDS, then every sign-off check in both
+# modes and the project's own scripts on each final database. Every step runs, and the target fails if any
 # of them failed; each prints its own verdict.
 SIGNOFF_OUT := $(BUILD)/signoff/stixel
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.gds
 	@status=0; \
 	for step in signoff-full stage-signoff views view-timing check-scan check-xprop check-final \
-	  shift-ir rc-fit rc-check rc-paths margins; do \
+	  shift-ir rc-fit rc-check rc-paths margins rev2-signoff-full rev2-stage-signoff rev2-views \
+	  rev2-view-timing rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \

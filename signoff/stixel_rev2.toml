@@ -46,3 +46,69 @@ what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
 reason = "registers are word-addressed and no register field lies in byte 3"
 
+# Review findings planted back into the RTL, each with the eco/ patches applied over it, so
+# that a bench patch that weakens a check is caught too
+[[fault]]
+patch = "tests/faults/r1_pass_takes_next_column.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=gaps,seed=1"
+
+[[fault]]
+patch = "tests/faults/r2_config_copy_after_column0.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/r3_foot_column_unchecked.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=framing"
+
+[[fault]]
+patch = "tests/faults/r3_reset_without_resync.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r4_reg_phase_through_flop.patch"
+build = "make rev2-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r5_invalid_pixels_vote.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=gaps,seed=2"
+
+[[fault]]
+patch = "tests/faults/r6_core_ready_without_raw_reset.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r6_register_ready_without_raw_reset.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/c1_frame_numbers_ignored.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/c2_foot_taken_in_last_pass.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/c3_ready_without_reset_copy.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/c4_pass_survives_mismatch.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=resync"
+
+[[fault]]
+patch = "tests/faults/c5_one_cycle_mismatch_event.patch"
+build = "make rev2-sources"
+fails = "bench:run/test=framing"
