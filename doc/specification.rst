@@ -13,7 +13,8 @@ The block is one flat level, ``stixel``, in the ASAP7 kit at 891 MHz. What is
 seen at its ports and registers is given in the interface document (Stixel
 engine interface). This document gives the function, the structure, the
 schedule and the physical plan, and it is the reference for the bit-exact model
-in ``model/``.
+in ``model/``. It covers revision 1, the RTL of release 1.0, and revision 2,
+which differs only as section Revision 2 gives.
 
 Frame geometry
 --------------
@@ -136,6 +137,30 @@ such bin on a tie, and walks the pointers down to column 0::
 One result word leaves for each column, column 479 first, and the word of
 column 0 carries ``res_tlast``. A pointer always leads to a bin within 0 to
 255, so the walk never leaves the column.
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 differs from revision 1 in two things: the frame number in the
+result word and the value of the ID register, which lets software tell the
+revisions apart (interface document, section Registers). Every result word
+of a frame carries the frame's number ``n`` in bits 23 to 17. It is taken
+from bits 31 to 25 of the frame's column 0 foot word, which agree with
+``disp_tuser[7:1]`` of its first beat. Bits 31 to 24 stay zero, and the word
+of column 0 carries the same number as the word of column 479. The braking
+path uses the field to tie each result to its image.
+
+The number cannot change while a word is held on the result stream. The
+reader takes it into its frame register when the frame starts with its
+column 0 foot word, and the trace-back puts it into every word it sends, in
+the skid register too. The next frame's column 0 foot word can only be taken
+after the frame's last word has left, because ``foot_ready`` stays low from
+the foot word of column 479 until then (section Schedule), so frames never
+overlap on the result stream.
+
+Bits 31 to 25 of the foot words of columns 1 to 479 are reserved and
+ignored. Neither revision checks them, and a foot word of column 1 to 479
+with another number there is accepted as usual.
 
 Widths and saturation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -442,89 +467,40 @@ both modes, with 2 mW for each 256x256 SRAM and 1 mW for each 128x64 SRAM.
 Clock tree
 ----------
 
-``clk`` enters on the south edge, west of the SRAM columns, and reaches 6,489
-registers and 14 SRAM clock pins spread over the whole core. The tree is
-planned from the root down as follows, and ``flow/cts.tcl`` builds it in this
-order.
+The SRAM clock pins are hung on the flops' tree rather than on a separate
+macro tree, so that SRAMs and flops see the same latency. Synthesis inserts
+clock gates on register enables, and the tree builder gives them a macro tree
+of their own in clusters of at most four within 20 um. A ``BUFx16f`` at the
+``clk`` pin drives the trunk to the tree's root and, through two ``BUFx12``,
+the register clock gate beside the pin. ``BUFx12`` stages after that gate
+bring the mean of ``reg_clk`` to within 15 ps of that of ``clk`` at SS when
+the tree is built (six stages in run 018, 490.5 ps against 480.9 ps). After
+routing ``reg_clk`` comes later, as the table below shows.
 
-Root and trunk
-   A ``BUFx16f`` stands at the pin, so that the port's ``BUFx2`` drives only a
-   few micrometres. It drives the trunk to the root buffer of the register
-   tree (``BUFx16f``, placed by the tree builder at the middle of the
-   registers) and, through two ``BUFx12``, the register clock gate beside the
-   pin.
+The tree of release 1.0 gives these figures on run 018's final database, from
+``make clock-measure`` on run 018's databases. They agree with sign-off's
+``clock_arrival`` and skew figures within 0.9 ps.
 
-Register tree
-   One H-tree over every register of ``clk``, gated or not. The tree builder
-   gets the registers as if ungated, clusters them by density into leaves of
-   at most 30 registers within 50 um (218 leaves: about nine in each
-   staging channel, fewer and wider over the vote lanes and the control),
-   and builds four levels of ``BUFx12`` above a ``BUFx12`` for each leaf,
-   with segments of 46, 34, 22 and 18 um. Every register is therefore six
-   buffers below the root buffer. We keep the builder's topology and
-   clustering, with ``BUFx12`` as its only buffer so that every level has the
-   same delay, and we do not use its macro tree, which balances clock gates
-   only among themselves.
+====================================  ========  ========
+Figure (func mode)                    SS        FF
+====================================  ========  ========
+``clk`` mean, 6,489 registers         472.5 ps  274.9 ps
+``clk`` earliest register             409.3 ps  237.9 ps
+``clk`` latest register               596.2 ps  350.1 ps
+``clk`` skew                          186.9 ps  112.2 ps
+``reg_clk`` mean, 143 registers       520.6 ps  293.5 ps
+====================================  ========  ========
 
-Clock gates
-   Synthesis gives one gate to each enable. A gate is copied once for each
-   leaf that holds some of its registers, and each copy stands between that
-   leaf's net and its registers, in their middle, sized by its load
-   (``ICGx1`` up to six registers, then ``ICGx2``, ``ICGx3`` and ``ICGx4``
-   for every six more). The copies share the gate's enable net, and the
-   enable logic is not cloned, so each enable net runs once past the leaves
-   of its registers. A pointer-store enable writes two bits of each of the
-   five planes, so its gate, which clocked ten registers in five channels,
-   becomes at least five copies of two registers each. A copy adds about
-   60 ps at SS to its registers. Where that puts them later than the ungated
-   registers of the leaf (or, in a leaf of gates alone, than the mean of all
-   ungated registers) by more than half the leaf buffer's delay, the copy
-   moves to the net that feeds the leaf buffer, at most 12 copies a net.
-   Each copy takes its test enable from the scan-enable net of its own
-   registers, which the placement stage buffered beside them.
+The tree holds 1,108 buffers of 280.4 um2 (837 ``BUFx12``, 263 ``BUFx16f``
+and 8 ``BUFx4``) and 146 clock gates (``ICGx1``, 38.3 um2), with the register
+clock gate apart.
 
-SRAMs
-   Each SRAM clock pin gets a ``BUFx12`` beside it, fed from an upper net of
-   the ungated tree within 120 um whose estimated arrival through the buffer
-   and its stub comes nearest the registers' mean at SS.
-
-Register clock
-   The register clock gate stays fed from the root, as the review of this
-   plan requires: the tree and global-route stages repair hold in sessions
-   that load SS and FF together, where the FF view of ``reg_clk`` takes the
-   SS latency up to that gate, so a gate deep in the tree would put that
-   error on every ``reg_clk`` path. Its 143 registers get a tree of their
-   own with their two gates copied to the leaves as above, and ``BUFx12``
-   stages after the gate bring ``reg_clk``'s mean to within 15 ps of
-   ``clk``'s at SS where it would come earlier. The gate is not split, since
-   the constraints find ``reg_clk`` by it.
-
-Mending
-   The builder balances its leaves coarsely: on the registers alone they
-   spread over about 145 ps at SS. Four steps after the tree are kept, each
-   for a reason the tree showed. A leaf whose registers come more than 20 ps
-   before their clock's mean on average gets a ``BUFx4`` ahead of its driver,
-   round by round, while its latest register stays within 40 ps after the
-   mean. A leaf of port registers more than 25 ps early gets the same, and a
-   gate copy whose port registers come more than 25 ps late moves to the net
-   above its driver, so that port registers stay within the specification's
-   window of 5% of the period. A leaf sink over 40 um from its driver gets a repeater for each
-   group of such sinks, and a clock driver whose pins see an edge over 80 ps
-   at SS is sized up one step a round.
-
-The expected insertion at SS follows from the stages: about 40 ps from the
-pin through its buffer and the trunk, about 50 ps for each of the six
-buffers below the root buffer with their wire, and 10 to 20 ps of leaf wire,
-so 400 to 440 ps to an ungated register, and about 60 ps more behind a gate
-copy that stays at its leaf. The early-leaf delays then bring the spread of
-leaf arrivals from about 145 ps to about 120 ps, and the mean up by some
-15 ps. The means and skews that the flow reached are in the run records
-(runs 019 to 021). On the closing run (run 021, sign-off's figures) the mean
-arrival of ``clk`` at its registers is 415.8 ps at SS, 306.3 ps at
-TT and 242.2 ps at FF, that of ``reg_clk`` 374.9, 252.4 and 184.7 ps, and
-``clk``'s skew at SS 123.3 ps. These are the means from which the port
-budgets count for a release built on this tree; the chip must take them up
-in place of release 1.0's (471.9, 346.9 and 274.4 ps for ``clk``).
+A planned tree was tried in runs 019 to 021 (commit 2226571) and was not
+released. It cut the tree buffer area to 97.8 um2, 65% less, and brought the
+mean of ``clk`` at SS to 415.8 ps with 123.3 ps of skew. Its clock power was
+5.23 mW against release 1.0's 3.54 mW, however, and its hold cells took
+243.5 um2 against a target of 197.5 um2. The plan, its trials and its figures
+are in the run 021 record (Closing run of the planned clock tree).
 
 Scan
 ----
