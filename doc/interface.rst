@@ -8,31 +8,35 @@ Function. All handshakes are AXI4-Stream or AXI4-Lite: a transfer takes place
 at a rising clock edge where valid and ready are both high, and a source holds
 its payload and valid until the transfer.
 
+The document covers revision 1 (release 1.0) and revision 2. They differ in
+bits 23 to 17 of the result word and in the value of the ``ID`` register, and
+in nothing else at the ports and registers.
+
 Ports
 -----
 
-===================  =====  ==========  =========  ===========================================
-Port                 Dir    Width       Clock      Meaning
-===================  =====  ==========  =========  ===========================================
-``clk``              in     1           ,          Core clock, 891 MHz
-``reg_phase``        in     1           ``clk``    High in the core cycle that ends at a
-                                                   register-clock rising edge
-``rst_n``            in     1           ``clk``    Core reset, synchronous, active low
-``reg_rst_n``        in     1           ``reg_clk`` Register reset, synchronous, active low
-``disp_tdata``       in     256         ``clk``    32 disparity pixels of 8 bits
+===================  =====  ==========  ===========  ===========================================
+Port                 Dir    Width       Clock        Meaning
+===================  =====  ==========  ===========  ===========================================
+``clk``              in     1                        Core clock, 891 MHz
+``reg_phase``        in     1           ``clk``      High in the core cycle that ends at a
+                                                     register-clock rising edge
+``rst_n``            in     1           ``clk``      Core reset, synchronous, active low
+``reg_rst_n``        in     1           ``reg_clk``  Register reset, synchronous, active low
+``disp_tdata``       in     256         ``clk``      32 disparity pixels of 8 bits
 ``disp_tvalid``      in     1           ``clk``
 ``disp_tready``      out    1           ``clk``
-``disp_tlast``       in     1           ``clk``    Set on beat 127 of every column
-``disp_tuser``       in     8           ``clk``    Bit 0: start of frame, on beat 0 of column
-                                                   0 only. Bits 7 to 1: frame number, read
-                                                   when bit 0 is set
-``foot_data``        in     32          ``clk``    Foot word
+``disp_tlast``       in     1           ``clk``      Set on beat 127 of every column
+``disp_tuser``       in     8           ``clk``      Bit 0: start of frame, on beat 0 of column
+                                                     0 only. Bits 7 to 1: frame number, read
+                                                     when bit 0 is set
+``foot_data``        in     32          ``clk``      Foot word
 ``foot_valid``       in     1           ``clk``
 ``foot_ready``       out    1           ``clk``
-``res_tdata``        out    32          ``clk``    Result word
+``res_tdata``        out    32          ``clk``      Result word
 ``res_tvalid``       out    1           ``clk``
 ``res_tready``       in     1           ``clk``
-``res_tlast``        out    1           ``clk``    Set on the word of column 0
+``res_tlast``        out    1           ``clk``      Set on the word of column 0
 ``axil_awaddr``      in     8           ``reg_clk``
 ``axil_awvalid``     in     1           ``reg_clk``
 ``axil_awready``     out    1           ``reg_clk``
@@ -40,21 +44,21 @@ Port                 Dir    Width       Clock      Meaning
 ``axil_wstrb``       in     4           ``reg_clk``
 ``axil_wvalid``      in     1           ``reg_clk``
 ``axil_wready``      out    1           ``reg_clk``
-``axil_bresp``       out    2           ``reg_clk`` Always OKAY (0)
+``axil_bresp``       out    2           ``reg_clk``  Always OKAY (0)
 ``axil_bvalid``      out    1           ``reg_clk``
 ``axil_bready``      in     1           ``reg_clk``
 ``axil_araddr``      in     8           ``reg_clk``
 ``axil_arvalid``     in     1           ``reg_clk``
 ``axil_arready``     out    1           ``reg_clk``
 ``axil_rdata``       out    32          ``reg_clk``
-``axil_rresp``       out    2           ``reg_clk`` Always OKAY (0)
+``axil_rresp``       out    2           ``reg_clk``  Always OKAY (0)
 ``axil_rvalid``      out    1           ``reg_clk``
 ``axil_rready``      in     1           ``reg_clk``
-``scan_en``          in     1           ``clk``    Scan shift enable, 0 in functional mode
-``scan_in``          in     16          ``clk``    Scan chain inputs
-``scan_out``         out    16          ``clk``    Scan chain outputs, low until scan is
-                                                   inserted
-===================  =====  ==========  =========  ===========================================
+``scan_en``          in     1           ``clk``      Scan shift enable, 0 in functional mode
+``scan_in``          in     16          ``clk``      Scan chain inputs
+``scan_out``         out    16          ``clk``      Scan chain outputs, low until scan is
+                                                     inserted
+===================  =====  ==========  ===========  ===========================================
 
 The AXI4-Lite master runs on the register clock, which the ECU derives from
 the same core clock and the same phase as ``reg_phase``. The block has no
@@ -71,18 +75,32 @@ Bits    Field
 7:0     Foot bin ``f``, 0 to 255
 15:8    Foot disparity ``D``, 0 meaning none
 24:16   Column index ``u``, 0 to 479
-31:25   Frame number ``n``, modulo 128
+31:25   Frame number ``n``, modulo 128, in the foot word of column 0.
+        Reserved in the foot words of columns 1 to 479
 ======  ===============================================================
+
+The block reads the frame number of the column 0 foot word only. Neither
+revision checks bits 31 to 25 of the other foot words, and a foot word of
+column 1 to 479 with another number there is accepted as usual.
 
 Result word (``res_tdata``):
 
-======  ===============================================================
-Bits    Field
-======  ===============================================================
-7:0     Top bin of the column
-16:8    Column index ``u``
-31:17   Zero
-======  ===============================================================
+======  ======================  ============================================
+Bits    Revision 1              Revision 2
+======  ======================  ============================================
+7:0     Top bin of the column   Top bin of the column
+16:8    Column index ``u``      Column index ``u``
+23:17   Zero                    Frame number ``n`` of the frame
+31:24   Zero                    Zero
+======  ======================  ============================================
+
+In revision 2 every result word of a frame, the word of column 0 with
+``res_tlast`` included, carries bits 31 to 25 of that frame's column 0 foot
+word, which are also ``disp_tuser[7:1]`` of the frame's first beat. Bits 23
+to 17 are registered with the rest of the word. The number cannot change
+while a word is held, because the next frame's column 0 foot word is not
+accepted before the frame's last result word has been sent (section
+Streams).
 
 Disparity beat: pixel ``p = 4*r + c`` is ``disp_tdata[8*p +: 8]``, with row
 ``r`` (0 to 7) counted upward and column ``c`` (0 to 3) from the left. Beat
@@ -149,7 +167,8 @@ that a write changes. Address bits 1 and 0 are ignored.
 =========  ================  ======  ===========================================
 Address    Name              Access  Reset value
 =========  ================  ======  ===========================================
-``0x00``   ``ID``            RO      ``0x53545801``
+``0x00``   ``ID``            RO      ``0x53545801`` in revision 1,
+                                     ``0x53545802`` in revision 2
 ``0x04``   ``TOL``           RW      ``0x00000208``
 ``0x08``   ``DCOST``         RW      ``0x00000002``
 ``0x0C``   ``PEN``           RW      ``0x00440040``
