@@ -255,14 +255,6 @@ views within 0.3 ps.
      - 224.6 / 235.0 ps
      - 349.3 / 367.3 ps
 
-The clock tree of the current flow (run 021, signed off but not released,
-since its clock power and hold-cell targets were missed) moves these means
-earlier: ``clk`` to 415.8 ps at SS, 306.3 ps at TT and 242.2 ps at FF, and
-``reg_clk`` to 374.9, 252.4 and 184.7 ps (sign-off's ``clock_arrival``
-figures of run 021). A chip that takes a release built on that tree must
-balance its registers to these means instead; its port registers lie within
-38.3 ps of the ``clk`` mean at SS.
-
 The registers behind the ports lie close to the mean. At SS the 403 on
 ``clk`` are within 42.2 ps of it and the 143 on ``reg_clk`` within 4.0 ps
 (run 018), against limits of 5% of each clock's period (56.1 and 112.2 ps).
@@ -443,22 +435,6 @@ Output              Check   SS      TT      FF
 ``axil_bvalid``     hold    2.0 ps  none    none
 ==================  ======  ======  ======  ======
 
-The views of run 021 (the current flow's tree, not released) show the same
-pattern, measured the same way (``make view-timing`` on run 021): output
-setup optimistic by up to 7.2 ps at SS, 7.7 ps at TT and 9.2 ps at FF, and
-output hold by up to 2.0 ps at SS. Their guard bands, rounded up to 0.5 ps:
-
-==================  ======  ======  ======  ======
-Output, run 021     Check   SS      TT      FF
-==================  ======  ======  ======  ======
-``res_tvalid``      setup   7.5 ps  8.0 ps  9.5 ps
-``res_tdata[16]``   setup   6.5 ps  6.5 ps  8.0 ps
-``res_tlast``       setup   4.5 ps  4.0 ps  4.5 ps
-``disp_tready``     setup   1.5 ps  1.5 ps  1.5 ps
-``axil_rvalid``     hold    2.0 ps  none    none
-``axil_bvalid``     hold    2.0 ps  none    none
-==================  ======  ======  ======  ======
-
 A timing model relates every arc to a clock port. The views therefore leave
 ``reg_clk`` out and time the AXI4-Lite ports and ``reg_rst_n`` from ``clk``
 through the register clock gate, its latency included. Timed through the
@@ -555,6 +531,29 @@ keep-out M1 to M5 are open, but every layer is obstructed all around it and
 M6 to M9 are obstructed over it, so the abstract gives the monitor no way out
 through the block. Connecting it needs a change to the block, which the
 specification does not provide for.
+
+Revision 2
+----------
+
+Revision 2 is a functional change made as an ECO on release 1.0's routed
+database. At the ports it differs from release 1.0 in two things:
+
+- ``res_tdata[23:17]`` carry the number of the frame that each result word
+  belongs to (Stixel engine interface, section Words). They leave from flops
+  like the other bits of the word and share the 500 ps budget of ``res_*``.
+  ``res_tdata[31:24]`` stay zero.
+- The ``ID`` register reads ``0x53545802``.
+
+Nothing else changes at the ports. The port list, clocks, resets, budgets,
+framing, resynchronization and throughput stay as in release 1.0. Bits 17 to
+23 of ``res_tdata`` leave the list of constant outputs in section Port
+budgets, so revision 2's views will have arcs for them.
+
+Revision 2's views and guard bands are measured on its routed database and
+will be given here once it is built. Every figure above is release 1.0's and
+has not been measured on revision 2.
+
+REV2-VIEWS-PENDING
 
 Open items
 ----------
