@@ -37,16 +37,18 @@ Delivered
        SDC, each from an OpenROAD session that loads one corner
    * - Correlation table
      - ``doc/correlation.rst``, written by ``make handoff-tables`` from ``make
-       rc-fit``, ``rc-check`` and ``rc-paths`` on run 018 (as of the
-       release's commit; later commits rewrite it from later runs)
+       rc-fit``, ``rc-check`` and ``rc-paths`` on run 018
    * - Margin table
      - ``doc/margins.rst``, written by ``make handoff-tables`` from the stage
-       reports of run 018 (as of the release's commit)
+       reports of run 018
    * - Integration notes
      - ``doc/integration.rst``, with figures from run 018
 
 The repository holds no database, GDS, SPEF or view. Every one of them is
-built from the committed files by the commands above.
+built from the committed files by the commands above. The first line of each
+generated table names the run it was written from. While the repository
+built the planned clock tree after this release, its tables were written
+from run 021 instead.
 
 Signed off
 ----------
