@@ -276,3 +276,142 @@ fault of the RTL, and none is planted.
      - A ``--record`` run and a confirming run are planned.
      - Sign-off ``record`` on run 021 (failed on power, endpoints and wire
        length), its ``--record`` run and the confirming build
+
+Review of revision 2
+--------------------
+
+The request for revision 2, which puts the frame number into the result word
+and changes the ``ID`` value by an ECO on release 1.0's routed database, was
+reviewed once, by a reviewer who had no part in the request. The request was
+fixed as below. The last column names the check or run that is to show each
+fix. At this commit the revision-2 sign-off configuration has no faults, no
+frozen table and no goals on moved cells or rerouted nets yet, and ``make
+ci`` does not yet run the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Faults and a test asked for a frame number that changes while a word
+       is held, or one taken from the next frame. The next frame's column 0
+       foot word can only be taken after the last word has left, because
+       ``foot_ready`` is low from the foot word of column 479 on. Such a fault
+       changes no port, so the faults check fails on it, and the test cannot
+       be built.
+     - serious
+     - The specification states that frames never overlap. The faults are
+       ones that the ports can show: the skid register without the field,
+       the field one bit off, a nonzero bit in 31 to 24, and the number taken
+       from the last accepted foot word. A start offered during the
+       trace-back is tested as taken only after the last word.
+     - ``[[fault]]`` entries of ``signoff/stixel_rev2.toml`` (skid register
+       without the field, field one bit off, nonzero bit in 31:24, number
+       from the last accepted foot word), and a revision 2 bench run with a
+       start offered while words leave
+   * - E2
+     - The bench took its expected ID from the RTL package, so a fault that
+       leaves ``ID_VALUE`` at revision 1's value moves the bench's
+       expectation with it and is never caught.
+     - serious
+     - The patched bench holds ``0x53545802`` as a constant of its own, taken
+       from the interface document.
+     - The revision 2 bench's own constant, a ``[[fault]]`` with ``ID_VALUE``
+       left at revision 1, and an ``ID`` read after each reset
+   * - E3
+     - A ``[frozen]`` table that excepts only the patch's cells fails as soon
+       as repair resizes and moves a cell of the starting database, or the
+       tree edit touches a clock cell.
+     - serious
+     - Legalization runs with the starting cells locked, or the resized and
+       tree-edited cells are listed under ``except`` with their reason, and
+       ``cells_resized`` is bounded. Fill and tap cells are not compared.
+     - Frozen check and goals of the revision-2 configuration
+   * - E4
+     - A bound on ``nets_rerouted`` taken from the patch alone fails. The
+       router moves neighbouring nets, scan stitching spreads the new flops
+       over up to 14 chains, and ``scan_en`` and the clock leaves change too.
+     - serious
+     - The bounds come from a trial round with a stated margin, and nets
+       whose connections changed are reported apart from nets that the
+       router disturbed.
+     - Goals of the revision-2 configuration, and the ECO run record
+   * - E5
+     - CI ran only the bench of the patched copy, so a mutant that survives
+       in the new field would first show in a run of hours.
+     - serious
+     - CI also runs mutants and coverage on the patched copy, and its run
+       time is measured.
+     - ``make ci`` (mutants and coverage on the patched copy)
+   * - E6
+     - A field read from the last accepted foot word passes when every foot
+       word of a frame carries the same number.
+     - minor
+     - One bench run sends the later foot words of a frame with another
+       number.
+     - Revision 2 bench run with differing foot-word frame numbers
+   * - E7
+     - The base configuration allows ``res_tdata[17]`` to ``res_tdata[23]``
+       as constant outputs, which in revision 2 would let a field stuck at
+       zero pass.
+     - minor
+     - The revision-2 configuration drops them from its allow list.
+     - Structure check of the revision-2 configuration
+   * - E8
+     - ``[frozen]`` fails on an ``except`` pattern that matches no change,
+       takes one reason for all its patterns, and counts ``cells_moved`` over
+       every starting cell. A list of resized cells written in advance fails
+       when repair resizes none, and a goal of 0 moved cells fails when a
+       resized cell is legalized.
+     - serious
+     - ``except`` lists exactly the cells that a first run prints, under one
+       reason. Starting cells other than new and resized ones are locked, and
+       ``cells_moved`` is bounded from a trial round.
+     - Frozen check and goals of the revision-2 configuration
+   * - E9
+     - Routing the touched nets, then repair, then fill leaves the repair's
+       cells unrouted before fill, and ``repair_timing`` stopped on a merged
+       database in run 021.
+     - serious
+     - Repair runs in rounds as the base ECO stage does: extraction, the
+       stage's own sizing and delay cells, routing of every net whose wires,
+       pins or pin places changed, and a merge. Fill comes last.
+     - Routing and LVS checks of the revision-2 configuration
+   * - E10
+     - The thirteen review faults ran only on the base configuration's
+       unpatched bench, so a bench patch that weakened the result-word or
+       register checks would pass.
+     - serious
+     - The faults also run on the revision-2 configuration, each applied
+       together with the patches in ``eco/``.
+     - Faults check of the revision-2 configuration
+   * - E11
+     - The base build is to give run 018's database exactly, but a difference
+       had no stated outcome, and the make's default goal stops at global
+       placement.
+     - minor
+     - The target that builds the final database is named. A difference is
+       traced to the first stage database that shows it, and to its cause,
+       before the ECO is built on it.
+     - Rebuild of the base in the closing run
+   * - E12
+     - Restoring ``runs/signoff.csv`` only at the closing run leaves every
+       earlier sign-off of the base failing its record check against run
+       021's figures.
+     - minor
+     - Run 018's rows come back at once. The layout picture is the
+       revision-2 block's.
+     - Record check of the base configuration
+   * - E13
+     - CI did not synthesize the patched RTL, so a patch that breaks
+       synthesis would land green, and a run-time overrun could be met by
+       cutting checks.
+     - minor
+     - CI synthesizes the patched RTL and runs sign-off's ``--early`` check
+       on it. No CI check is cut, and an overrun is stated.
+     - ``make ci``
