@@ -477,8 +477,8 @@ bring the mean of ``reg_clk`` to within 15 ps of that of ``clk`` at SS when
 the tree is built (six stages in run 018, 490.5 ps against 480.9 ps). After
 routing ``reg_clk`` comes later, as the table below shows.
 
-The tree of release 1.0 gives these figures on run 018's final database, from
-``make clock-measure`` on run 018's databases. They agree with sign-off's
+``make clock-measure`` on run 018's databases gives these figures for release
+1.0's tree on the final database. They agree with sign-off's
 ``clock_arrival`` and skew figures within 0.9 ps.
 
 ====================================  ========  ========
@@ -499,8 +499,9 @@ A planned tree was tried in runs 019 to 021 (commit 2226571) and was not
 released. It cut the tree buffer area to 97.8 um2, 65% less, and brought the
 mean of ``clk`` at SS to 415.8 ps with 123.3 ps of skew. Its clock power was
 5.23 mW against release 1.0's 3.54 mW, however, and its hold cells took
-243.5 um2 against a target of 197.5 um2. The plan, its trials and its figures
-are in the run 021 record (Closing run of the planned clock tree).
+243.5 um2 against a target of 197.5 um2. The plan is in the specification of
+commit 2226571, and its closing figures are in the run 021 record (Closing
+run of the planned clock tree).
 
 Scan
 ----
