@@ -283,10 +283,7 @@ Review of revision 2
 The request for revision 2, which puts the frame number into the result word
 and changes the ``ID`` value by an ECO on release 1.0's routed database, was
 reviewed once, by a reviewer who had no part in the request. The request was
-fixed as below. The last column names the check or run that is to show each
-fix. At this commit the revision-2 sign-off configuration has no faults, no
-frozen table and no goals on moved cells or rerouted nets yet, and ``make
-ci`` does not yet run the patched copy.
+fixed as below. The last column names the check or run that shows each fix.
 
 .. list-table::
    :header-rows: 1
