@@ -112,3 +112,30 @@ fails = "bench:run/test=resync"
 patch = "tests/faults/c5_one_cycle_mismatch_event.patch"
 build = "make rev2-sources"
 fails = "bench:run/test=framing"
+
+# Faults of the change itself, written against the patched copy, since they touch the lines
+# that the eco/ patches change
+[[fault]]
+name = "rev2_skid_without_number"
+build = "sh -c 'patch -s -p1 -d build/rev2 < tests/faults/rev2_skid_without_number.patch'"
+fails = "bench:run/test=gaps,seed=1"
+
+[[fault]]
+name = "rev2_number_one_bit_up"
+build = "sh -c 'patch -s -p1 -d build/rev2 < tests/faults/rev2_number_one_bit_up.patch'"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "rev2_result_bit24_set"
+build = "sh -c 'patch -s -p1 -d build/rev2 < tests/faults/rev2_result_bit24_set.patch'"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "rev2_number_from_last_foot"
+build = "sh -c 'patch -s -p1 -d build/rev2 < tests/faults/rev2_number_from_last_foot.patch'"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "rev2_id_of_revision_1"
+build = "sh -c 'patch -s -p1 -d build/rev2 < tests/faults/rev2_id_of_revision_1.patch'"
+fails = "bench:run/test=workload"
