@@ -225,21 +225,22 @@ signoff-early: $(RESULTS)/5_1_global.odb
 ci: test-model signoff-function rev2-function ci-flow signoff-early rev2-early
 
 # Revision 2 sources
-# The patches in eco/ applied to a copy of the RTL, bench, model, case generator and design.json
-# under build/rev2, whose design.json then names the copy's files, and the copy's bench cases. A patch that fails to apply stops the
+# The patches in eco/ applied to a copy of the RTL, SRAM models, bench, model, case generator, formal
+# harnesses and design.json under build/rev2, whose design.json then names the copy's files, and the copy's bench cases. A patch that fails to apply stops the
 # make.
 REV2 := $(BUILD)/rev2
 REV2_PATCHES := $(sort $(wildcard eco/*.patch))
-REV2_SOURCES := $(RTL_FILES) tb/stixel_tb.sv model/stixel_model.py tests/gen_cases.py design.json
+REV2_SOURCES := $(RTL_FILES) tb/stixel_tb.sv model/stixel_model.py $(wildcard sim/*.sv) tests/gen_cases.py design.json \
+  $(wildcard tests/formal/*)
 
 $(BUILD)/stamps/rev2_sources: FORCE
 	$(call stamp,$(REV2_SOURCES) $(REV2_PATCHES) scripts/rev2_design.py)
 
 $(REV2)/design.json: $(BUILD)/stamps/rev2_sources
-	rm -rf $(addprefix $(REV2)/,rtl tb model tests design.json)
+	rm -rf $(addprefix $(REV2)/,rtl tb model sim tests design.json)
 	mkdir -p $(REV2)/tests
-	cp -r rtl tb model design.json $(REV2)/
-	cp tests/gen_cases.py $(REV2)/tests/
+	cp -r rtl tb model sim design.json $(REV2)/
+	cp -r tests/gen_cases.py tests/formal $(REV2)/tests/
 	for patch in $(REV2_PATCHES); do patch -s -p1 -d $(REV2) < $$patch || exit 1; done
 	python3 $(REV2)/tests/gen_cases.py
 	python3 scripts/rev2_design.py $@ $(REV2) $@
@@ -405,6 +406,13 @@ rev2-check-final: $(REV2_RESULTS)/6_final.odb
 rev2-shift-ir: $(REV2_RESULTS)/6_final.odb
 	SHIFT_IR_DIR=$(REV2)/shift_ir FLOW_HOME=$(FLOW_HOME) TECH_TCL=$(TECH_TCL) \
 	  scripts/shift_ir.sh $< $(REV2_RESULTS)/6_final.spef
+
+# The proofs that the bench's surviving mutants change no port, run again on revision 2's RTL
+# with the patched copy's harnesses
+.PHONY: rev2-prove-mutants
+rev2-prove-mutants: $(REV2)/design.json
+	rm -rf $(REV2)/build/formal
+	cd $(REV2) && tests/formal/prove_mutants.sh
 
 # Layout picture for the README, made from the finishing stage's image of the routed block
 runs/layout.png: $(FLOW_BUILD)/reports/final.png
