@@ -225,9 +225,10 @@ signoff-early: $(RESULTS)/5_1_global.odb
 ci: test-model signoff-function rev2-function ci-flow signoff-early rev2-early
 
 # Revision 2 sources
-# The patches in eco/ applied to a copy of the RTL, SRAM models, bench, model, case generator, formal
-# harnesses and design.json under build/rev2, whose design.json then names the copy's files, and the copy's bench cases. A patch that fails to apply stops the
-# make.
+# The patches in eco/ applied to a copy of the RTL, SRAM models, bench, model, case
+# generator, formal harnesses and design.json under build/rev2. The copy's design.json then
+# names the copy's files, and its generator writes its bench cases. A patch that fails to
+# apply stops the make.
 REV2 := $(BUILD)/rev2
 REV2_PATCHES := $(sort $(wildcard eco/*.patch))
 REV2_SOURCES := $(RTL_FILES) tb/stixel_tb.sv model/stixel_model.py $(wildcard sim/*.sv) tests/gen_cases.py design.json \

@@ -168,6 +168,7 @@ foreach register $::patch_registers {
   [$flop findITerm QN] connect [patch_net [lindex $output 0]]
   $flop setLocation {*}[$sibling getLocation]
   $flop setOrient [$sibling getOrient]
+  $flop setPlacementStatus PLACED
   lappend new_cells $flop
   lappend new_flops [list $flop $data]
   puts $stream [format "new register %-40s clock %s beside %s" $name \

@@ -654,6 +654,10 @@ if { $corner == "SS" } {
     -endpoint_path_count 1 -slack_max 30.0] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
+      # An output port ends the revision 2 result paths, and has no instance pin
+      if { [$pin is_top_level_port] } {
+        continue
+      }
       set net [[sta::sta_to_db_pin $pin] getNet]
       if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
         dict set critical [$net getName] 1
