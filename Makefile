@@ -321,11 +321,21 @@ define rev2_round
 	$(call rev2_stage,rev2_repair,ECO_CORNER=FF ECO_INPUT=7_$(2)_ss.odb \
 	  ECO_SPEF=$(basename $(1)).spef ECO_NETS_IN=$(2)_ss.nets ECO_NETS=$(2).nets \
 	  ECO_OUTPUT=7_$(2)_edit.odb ECO_DEF=7_$(2)_edit.def ECO_REPORT=$(2)_ff.rpt,_$(2)_ff)
-	$(call rev2_stage,eco_route,ECO_DEF=7_$(2)_edit.def ECO_NETS=$(2).nets \
-	  ECO_ROUTED=7_$(2)_routed.def ECO_REPORT=$(2)_route.rpt,_$(2))
-	$(call rev2_stage,eco_merge,ECO_INPUT=7_$(2)_edit.odb ECO_ROUTED=7_$(2)_routed.def \
-	  ECO_OUTPUT=$(3) ECO_REPORT=$(2)_route.rpt,_$(2))
+	@if [ -s $(REV2_RESULTS)/$(2).nets ]; then \
+	  $(MAKE) --no-print-directory rev2-route-round ROUND=$(2) ROUND_OUTPUT=$(3); \
+	else \
+	  echo "$(2): no net touched, so $(3) is the FF session's database"; \
+	  cp $(REV2_RESULTS)/7_$(2)_edit.odb $(REV2_RESULTS)/$(3); \
+	fi
 endef
+
+# The router stops on an empty list of nets (DRT-0626), so a round that touched none skips it
+.PHONY: rev2-route-round
+rev2-route-round:
+	$(call rev2_stage,eco_route,ECO_DEF=7_$(ROUND)_edit.def ECO_NETS=$(ROUND).nets \
+	  ECO_ROUTED=7_$(ROUND)_routed.def ECO_REPORT=$(ROUND)_route.rpt,_$(ROUND))
+	$(call rev2_stage,eco_merge,ECO_INPUT=7_$(ROUND)_edit.odb ECO_ROUTED=7_$(ROUND)_routed.def \
+	  ECO_OUTPUT=$(ROUND_OUTPUT) ECO_REPORT=$(ROUND)_route.rpt,_$(ROUND))
 
 REV2_REPAIR_TCL := flow/rev2_repair.tcl flow/rev2_wires.tcl flow/corner.tcl flow/extract.tcl \
   flow/net_names.tcl flow/eco_route.tcl flow/eco_merge.tcl flow/def_routes.tcl \

@@ -6,6 +6,11 @@ synth = "build/rev2/flow/results/1_synth.v"
 odb = "build/rev2/flow/results/6_final.odb"
 gds = "build/rev2/flow/results/6_final.gds"
 
+# Revision 2 is an ECO on release 1.0's final database
+[frozen]
+start = "build/flow/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
 # Own behavioural models with true writes
 [[macro]]
 name = "fakeram7_256x256"
