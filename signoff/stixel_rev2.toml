@@ -10,6 +10,43 @@ gds = "build/rev2/flow/results/6_final.gds"
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_75178_", "_75179_", "_75180_", "_75181_", "_75182_", "_75183_", "_75184_", "_75185_",
+  "_75186_", "_75187_", "_75188_", "_75189_", "_75190_", "_75191_", "_78178__9", "_78179__10",
+  "_78180__11", "_78181__12", "_78182__13", "_78183__14", "_78184__15",
+  "u_traceback.res_tdata[17]$_DFFE_PP_", "u_traceback.res_tdata[18]$_DFFE_PP_",
+  "u_traceback.res_tdata[19]$_DFFE_PP_", "u_traceback.res_tdata[20]$_DFFE_PP_",
+  "u_traceback.res_tdata[21]$_DFFE_PP_", "u_traceback.res_tdata[22]$_DFFE_PP_",
+  "u_traceback.res_tdata[23]$_DFFE_PP_", "u_traceback.skid_data[17]$_DFFE_PP_",
+  "u_traceback.skid_data[18]$_DFFE_PP_", "u_traceback.skid_data[19]$_DFFE_PP_",
+  "u_traceback.skid_data[20]$_DFFE_PP_", "u_traceback.skid_data[21]$_DFFE_PP_",
+  "u_traceback.skid_data[22]$_DFFE_PP_", "u_traceback.skid_data[23]$_DFFE_PP_",
+  "clkbuf_1_0_0__40739_"
+]
+reason = "revision 2 removes the ID read mux gates of axil_rdata[0] and [1] and the tie cells of res_tdata[17] to [23], adds the result and skid register bits 23:17 on the leaves of their own clock gates, and the repair sizes up the clock buffer ahead of one new flop's slow clock pin"
+
+# Bounds on the ECO, from its trial round on run 018's database (90 cells added, 21 removed,
+# 1 resized, 1 moved, 238 nets rerouted) with a margin for the router and repair, which touch
+# neighbours: a quarter more, and at least 4
+[[goal]]
+figure = "cells_added"
+max = 113
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_resized"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 5
+
+[[goal]]
+figure = "nets_rerouted"
+max = 298
 
 # Own behavioural models with true writes
 [[macro]]
