@@ -380,7 +380,7 @@ REV2_SIGNOFF_OUT := $(BUILD)/signoff/stixel_rev2
 REV2_VIEWS := $(REV2)/views
 
 .PHONY: rev2-function rev2-early rev2-signoff-full rev2-stage-signoff rev2-views rev2-view-timing \
-  rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir
+  rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir rev2-net-changes
 rev2-function: $(REV2)/design.json
 	signoff run $(REV2_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/rev2_function -j $(SIGNOFF_CORES)
@@ -413,6 +413,11 @@ rev2-check-final: $(REV2_RESULTS)/6_final.odb
 	REQUIRE_SCAN=1 FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb TECH_TCL=$(TECH_TCL) \
 	  openroad -no_init -exit -db $< scripts/check_floorplan.tcl
 	openroad -no_init -exit -db $< scripts/check_vt_share.tcl
+
+# Nets of the revision 2 database whose connections changed, apart from nets only routed again
+rev2-net-changes: $(REV2_RESULTS)/6_final.odb
+	NET_START=$(RESULTS)/6_final.odb NET_FINAL=$< NET_REPORT=$(REV2)/net_changes.rpt \
+	  openroad -no_init -exit -threads 1 -log $(REV2)/net_changes.log scripts/net_changes.tcl
 
 rev2-shift-ir: $(REV2_RESULTS)/6_final.odb
 	SHIFT_IR_DIR=$(REV2)/shift_ir FLOW_HOME=$(FLOW_HOME) TECH_TCL=$(TECH_TCL) \
@@ -690,7 +695,8 @@ signoff: $(RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.gds
 	@status=0; \
 	for step in signoff-full stage-signoff views view-timing check-scan check-xprop check-final \
 	  shift-ir rc-fit rc-check rc-paths margins rev2-signoff-full rev2-stage-signoff rev2-views \
-	  rev2-view-timing rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir; do \
+	  rev2-view-timing rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir \
+	  rev2-net-changes rev2-prove-mutants; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
 	done; \
