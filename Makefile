@@ -686,20 +686,35 @@ view-timing:
 
 # Sign-off
 # Release 1.0 and revision 2 from this checkout to GDS, then every sign-off check in both
-# modes and the project's own scripts on each final database. Every step runs, and the target fails if any
-# of them failed; each prints its own verdict.
+# modes and the project's own scripts on each final database. Every step runs, and the
+# target fails if any of them failed; each prints its own verdict.
 SIGNOFF_OUT := $(BUILD)/signoff/stixel
 
+# The two levels' steps run side by side once release 1.0's GDS is built, each in its own
+# folders, revision 2's after its ECO. Their sub-makes take release 1.0's database as made, so
+# that neither side runs the stamps of the other.
+SIGNOFF_STEPS := signoff-full stage-signoff views view-timing check-scan check-xprop check-final \
+  shift-ir rc-fit rc-check rc-paths margins
+REV2_SIGNOFF_STEPS := rev2-gds rev2-signoff-full rev2-stage-signoff rev2-views rev2-view-timing \
+  rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir rev2-net-changes \
+  rev2-prove-mutants
+
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.gds
-	@status=0; \
-	for step in signoff-full stage-signoff views view-timing check-scan check-xprop check-final \
-	  shift-ir rc-fit rc-check rc-paths margins rev2-signoff-full rev2-stage-signoff rev2-views \
-	  rev2-view-timing rev2-check-scan rev2-check-xprop rev2-check-final rev2-shift-ir \
-	  rev2-net-changes rev2-prove-mutants; do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { status=1; echo "== $$step failed"; }; \
-	done; \
+signoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(BUILD)/signoff
+	@run_steps() { \
+	  status=0; \
+	  for step in "$$@"; do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory -o $(NETLIST) -o $(RESULTS)/6_final.odb \
+	      -o $(RESULTS)/6_final.gds $$step || { status=1; echo "== $$step failed"; }; \
+	  done; \
+	  return $$status; \
+	}; \
+	run_steps $(SIGNOFF_STEPS) > $(BUILD)/signoff/steps.log 2>&1 & base=$$!; \
+	run_steps $(REV2_SIGNOFF_STEPS) > $(BUILD)/signoff/rev2_steps.log 2>&1 & rev2=$$!; \
+	status=0; wait $$base || status=1; wait $$rev2 || status=1; \
+	grep -h "^== \|^SIGNOFF\|PASS$$\|FAIL$$" $(BUILD)/signoff/steps.log $(BUILD)/signoff/rev2_steps.log; \
 	exit $$status
 
 .PHONY: signoff-full check-final
