@@ -430,8 +430,8 @@ rev2-prove-mutants: $(REV2)/design.json
 	rm -rf $(REV2)/build/formal
 	cd $(REV2) && tests/formal/prove_mutants.sh
 
-# Layout picture for the README, made from the finishing stage's image of the routed block
-runs/layout.png: $(FLOW_BUILD)/reports/final.png
+# Layout picture for the README, made from the finishing stage's image of the routed revision 2
+runs/layout.png: $(REV2_FLOW)/reports/final.png
 	convert $< -resize 560x -colors 64 -strip $@
 
 # Proofs that the three mutants that survive the bench change no port
