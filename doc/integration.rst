@@ -547,13 +547,29 @@ database. At the ports it differs from release 1.0 in two things:
 Nothing else changes at the ports. The port list, clocks, resets, budgets,
 framing, resynchronization and throughput stay as in release 1.0. Bits 17 to
 23 of ``res_tdata`` leave the list of constant outputs in section Port
-budgets, so revision 2's views will have arcs for them.
+budgets, and revision 2's views have arcs for them.
 
-Revision 2's views and guard bands are measured on its routed database and
-will be given here once it is built. Every figure above is release 1.0's and
-has not been measured on revision 2.
+Revision 2's views are written from its routed database by ``make
+rev2-views`` (run 022), in the same way as release 1.0's, and ``make
+rev2-view-timing`` compares them with the routed block. Inputs agree within
+0.6 ps, and the new outputs ``res_tdata[17]`` to ``[23]`` within 1 ps. The
+chip must add the guard bands below when it times revision 2 through its
+views, measured the same way and rounded up to 0.5 ps:
 
-REV2-VIEWS-PENDING
+==================  ======  ======  ======  =======
+Output, revision 2  Check   SS      TT      FF
+==================  ======  ======  ======  =======
+``res_tvalid``      setup   7.0 ps  8.5 ps  10.5 ps
+``res_tdata[16]``   setup   7.0 ps  7.5 ps  9.0 ps
+``res_tlast``       setup   4.0 ps  4.0 ps  4.5 ps
+``disp_tready``     setup   1.5 ps  1.5 ps  1.5 ps
+``axil_rvalid``     hold    2.5 ps  none    none
+``axil_bvalid``     hold    2.0 ps  none    none
+==================  ======  ======  ======  =======
+
+The means of both clocks, the port-register skew (42.2 ps at SS, now over
+410 ``clk`` port registers with the seven new result flops) and the clock
+pins are release 1.0's, since the ECO kept the tree and its leaves.
 
 Open items
 ----------

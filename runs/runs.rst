@@ -402,3 +402,13 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0 (deck)
      - 7,166.7
      - 51,515
+   * - :doc:`022_revision_2_eco`
+     - ba1a71e (release 1.0 rebuilt); 17d1843 (ECO and sign-off); record 5fed0f3
+     - sign-off of both (release 1.0 rebuilt to run 018's database; revision 2 SIGNOFF PASS after ``--record``)
+     - +27.1
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (deck)
+     - 7,183.0
+     - 51,348

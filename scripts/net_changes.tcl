@@ -4,27 +4,17 @@
 # differs, or that only one database has, changed its connections. Of the others, a net whose
 # wire segments or vias differ was routed again, which here counts as disturbed by the router.
 
-# Every segment and via of a net's wire, in the wire's own order
+source [file join [file dirname [info script]] .. flow wire_shapes.tcl]
+
+# Every segment and via of a net's wire, by layer and via name
 proc wire_shapes { net } {
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
+  if { [$net getWire] == "NULL" } {
     return none
   }
   set shapes {}
-  set path_itr [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $path_itr begin $wire
-  while { [$path_itr getNextPath $path] } {
-    while { [$path_itr getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      lappend shapes [list [[$path_shape cget -layer] getName] [$shape xMin] [$shape yMin] \
-        [$shape xMax] [$shape yMax]]
-    }
+  foreach_wire_shape $net item {
+    lappend shapes [list [lindex $item 0] [[lindex $item 1] getName] {*}[lrange $item 2 end]]
   }
-  odb::delete_dbWirePathShape $path_shape
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathItr $path_itr
   return $shapes
 }
 

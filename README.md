@@ -10,30 +10,27 @@ is one flat ASAP7 block of about 51,000 cells and 14 SRAM macros at 891 MHz,
 taken from SystemVerilog through OpenROAD-flow-scripts synthesis and our own
 OpenROAD stages.
 
-![Routed block, run 021](runs/layout.png)
+![Routed block of revision 2, run 022](runs/layout.png)
 
-Run 018 is the closing run of release 1.0 (commit 2e93c98, release notes in
-`doc/release-1.0.rst`). `make signoff` built it from an empty build folder on
-commit 8e7e82c, and `signoff run signoff/stixel.toml` gave **SIGNOFF PASS**
-in both modes with 30 checks. The block is still **not signed off as a
-whole**: the per-layer RC fit, one of the flow's deliverables, misses both of
-its targets, and stands in `signoff/pending` (`rc_fit`) with its best figures
-and their cause. The release run (`signoff run --release`) also gave SIGNOFF
-PASS with 30 checks, since sign-off itself does not judge the RC fit, which
-is our own script's item.
+There are two releases. Release 1.0 (commit 2e93c98, release notes
+"Release 1.0") is revision 1, built by run 018. Release 2.0 (commit
+@@R2COMMIT@@, release notes "Release 2.0") is revision 2, which puts the frame
+number of each frame's column 0 foot word into bits 23:17 of every result word
+and reads `0x53545802` from `ID`. It is made as a functional ECO on release
+1.0's routed database, with the frozen RTL, bench and flow left as they are
+and the change held as patches in `eco/` that the make applies to a copy.
 
-Release 1.1, a rebuild of the clock tree from a plan on the same RTL (the
-specification's clocking section), is **not released**, and release 1.0
-stays the release. Its closing run, run 021, built the tree of the current
-flow from an empty build folder (flow of commit 7656dff) and gave **SIGNOFF
-PASS** in both modes after its `--record` run (commit d65c9cb), with 65% less
-tree-buffer area and a mean insertion 56 ps earlier than release 1.0. Its
-clock power (5.23 mW against 3.54) and its hold-cell area (243.5 um2 against
-a limit of 197.5) both miss their targets, and by the request's own rule
-release 1.0 then stays the release (see the section on release 1.1 below and
-the open items). The current commit builds that tree (its flow differs from
-7656dff in comments only), and `runs/signoff.csv` holds run 021's figures;
-release 1.0 is built from its own commit.
+Main builds release 1.0 again: its flow stages and their make rules have their
+2e93c98 content, and run 022 rebuilt run 018's final database from an empty
+build folder, byte for byte (`6_final.odb` MD5 6165c6fd...), and
+`signoff run signoff/stixel.toml` gave **SIGNOFF PASS** on it with 30 checks, `record` against run 018's figures
+included. Run 022 then made revision 2 by its ECO on that database, and
+`signoff run signoff/stixel_rev2.toml` gave **SIGNOFF PASS** with 30 checks
+(its `[frozen]` check, goals and 18 faults among them) in its `--record` run
+(commit 5fed0f3); the release run gave @@RELEASE_VERDICT@@. Neither
+release is **signed off as a whole**: the per-layer RC fit, one of the
+flow's deliverables, misses both of its targets and stands in
+`signoff/pending` (`rc_fit`) with its best figures and their cause.
 
 The RTL of commit 0d9a90c is frozen. The outline fixed at freeze (a die of
 291.816 x 234.360 um, 68,390 um2, around a core of 287.496 x 230.040 um) is a
@@ -42,102 +39,96 @@ those fixed sizes.
 
 ## Targets and results
 
-Every figure comes from run 018 (commit 8e7e82c, RTL of 0d9a90c), from its
-sign-off or from the named script on its final database, unless the row
-names another run.
+Release 1.0's figures come from run 018 (commit 8e7e82c, RTL of 0d9a90c),
+which run 022 rebuilt to the same final database. Revision 2's come from run
+022 (release 1.0 rebuilt by `make gds` on ba1a71e, then `make signoff` on 17d1843, sign-off record 5fed0f3). Each is sign-off's figure, or the named script's on that
+run's final database.
 
-| Target | Limit | Measured (run 018 unless named) | Status |
+| Target | Limit | Release 1.0 (run 018) | Revision 2 (run 022) | Status |
+| --- | --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +30.7 ps on the gating check from `reg_phase` to the register clock gate (review item R4); +72.9 ps at TT, +83.5 ps at FF | +27.1 ps on the same check; +72.9 ps at TT, +83.5 ps at FF | met |
+| Hold at SS, TT and FF, both modes | >= 0 | +15.8, +10.7, +4.7 ps | +12.4, +10.5, +5.5 ps | met |
+| Port registers near the mean clock arrival | 56.1 ps | 42.2 ps at SS, 0 of 403 over | 42.2 ps at SS, 0 of 410 over (the 7 new result flops are port registers) | met |
+| Clock slew at TT | 60 ps | 55.8 ps, 0 of 6,632 pins over | 55.8 ps, 0 of 6,646 pins over | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | worst slew 0.298 ns at SS, every input buffered | worst slew 0.298 ns at SS, every input buffered | met |
+| Final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | every register matches | 6,746 of 6,821 next states proved against the RTL, the other 75 on 64 random runs of 20,000 cycles | the same 6,746 of 6,821 against the RTL; 6,643 of 6,643 next states proved against revision 2's synthesized netlist | met |
+| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,970 at synthesis, 51,279 routed | 44,058 at synthesis, 51,348 routed | met |
+| Outline, frozen at RTL freeze | die area 68,380 to 68,400 um2; 1.25:1 at 53% starting utilization | 68,390 um2; 287.5 x 230.0 um core, 1.2498:1, 53.04% (`check_floorplan.tcl`) | the same outline (`frozen` outline, pins, ports and pin order unchanged) | met |
+| Column period, frame, trace-back step (bench figures) | 160, 80,000, 4 cycles | 146, 71,177, 2 | 146, 71,177, 2 | met |
+| SLVT share of cells | at most 25% | 11.87% (`make check-final`) | 11.88% (`make rev2-check-final`) | met |
+| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 | passes 10 of 10; chains of 415 to 416 flops | met |
+| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes | `make rev2-check-scan` passes | met |
+| No unknown control output after reset | four-state simulation | `make check-xprop` passes | `make rev2-check-xprop` passes | met |
+| Static IR drop, func | 2.5% per rail | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.964% VDD, 0.998% VSS at 72.7 mW | met |
+| Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS at 35.1 mW (`make shift-ir`, own script) | 0.329% VDD, 0.341% VSS (`make rev2-shift-ir`) | met |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20, the three survivors proved to change no port (`make prove-mutants`) | 100% lines, 99.6% branches; mutants 29 of 30 and 19 of 20, the two survivors proved again to change no port (`make rev2-prove-mutants`) | met |
+| Faults planted back | each caught by its run | the 13 review faults | 18 of 18: the 13 review faults with the `eco/` patches over them, and 5 faults of the change | met |
+| Stage figures against sign-off | (stage reports) | within 0.5 ps (`make stage-signoff`) | within 4.0 ps (`make rev2-stage-signoff`) | met |
+| Frozen layout and the ECO's own bounds | `[frozen]` and goals of `signoff/stixel_rev2.toml` | (not an ECO) | `frozen` passes 7 of 7; goals 10 of 10 (90 cells added, 21 removed, 1 resized, 1 moved, 238 nets rerouted) | met |
+| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 75.5% of nets, 150 of 200 endpoints; best of all attempts 75.5% and 153 of 200 (run 011) | not measured again: the ECO keeps release 1.0's route, and the fit is the flow's | missed |
+| Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +16.1, -43.8, +24.4, -9.9 ps, all covered (`make margins`) | the same stages | met |
+| Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations; DRC passes on 144 of 720 windows; LVS passes | 0 routing violations; DRC passes; LVS passes | met |
+| Power at TT, full-rate workload | (estimate) | 72.70 mW, clock 3.54 mW | 72.71 mW, clock 3.54 mW | estimate |
+
+## Revision 2 ECO
+
+The ECO's own bounds stand as goals in `signoff/stixel_rev2.toml`, set from
+its trial round on run 018's database with a quarter more, at least 4. The
+`[frozen]` table keeps ports, pins, pin order, outline, placement and clock
+tree, and excepts exactly the 36 changes that the trial's first frozen check
+printed.
+
+| Figure (sign-off `frozen`) | Bound | Trial round | Run 022 |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +30.7 ps (sign-off, func, SS), on the gating check from `reg_phase` to the register clock gate (review item R4); +72.9 ps at TT, +83.5 ps at FF | met |
-| Hold at SS, TT and FF, both modes | >= 0 | +15.8 ps at SS, +10.7 ps at TT, +4.7 ps at FF (sign-off) | met |
-| Port registers near the mean clock arrival | 56.1 ps | 42.2 ps at SS, 0 of 403 over (sign-off) | met |
-| Clock slew at TT | 60 ps | 55.8 ps, 0 of 6,632 pins over (sign-off) | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | worst slew 0.298 ns at SS, 0.262 ns at FF against 0.32 ns; every input buffered (sign-off) | met |
-| Final netlist against the RTL (`rtl`) | every register matches | passes (6,746 of 6,821 next states proved, the other 75 on 64 random runs of 20,000 cycles) | met |
-| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,970 at synthesis, 51,279 routed | met |
-| Outline, frozen at RTL freeze | die area 68,380 to 68,400 um2; 1.25:1 at 53% starting utilization | 68,390 um2 (sign-off goal); 287.5 x 230.0 um core, 1.2498:1, 53.04% (`check_floorplan.tcl`) | met |
-| Column period (`bench_column_cycles`) | 160 cycles | 146 | met |
-| Frame with trace-back (`bench_frame_cycles`) | 80,000 cycles | 71,177 | met |
-| Trace-back step (`bench_traceback_step_cycles`) | 4 cycles | 2 | met |
-| SLVT share of cells | at most 25% | 11.87% (`make check-final`) | met |
-| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 on the final database | met |
-| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes on the final database | met |
-| No unknown control output after reset | four-state simulation | `make check-xprop` passes | met |
-| Static IR drop, func | 2.5% per rail | 0.964% VDD, 0.998% VSS at 72.7 mW (sign-off; estimate, with the SRAMs at their assumed power) | met |
-| Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS at 35.1 mW (`make shift-ir`, own script; estimate, same SRAM power) | met |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20 caught, and the three survivors proved to change no port (`make prove-mutants`) | met |
-| Review findings planted back | every serious finding caught by its bench run | 13 of 13 faults caught (sign-off `faults`) | met |
-| Stage figures against sign-off | (stage reports) | the finishing stage's setup and hold at SS and FF, both modes, within 0.5 ps of sign-off (`make stage-signoff`) | met |
-| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 75.5% of nets on net capacitance (75.7% is the most any per-layer values reach on this route), 150 of 200 endpoints; best of all attempts 75.5% (this route) and 153 of 200 (run 011) | missed |
-| Stage setup margins | 15%, 8%, 5%, 3% of the period, each covering the next stage's loss | losses +16.1, -43.8, +24.4, -9.9 ps, all covered (`make margins`, one-corner stage figures) | met |
-| Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations, 0 shorts and opens; DRC passes on 144 of 720 windows; LVS passes (metal traced to pins) | met |
+| Cells added | at most 113 | 90 | 90 |
+| Cells removed | at most 25 | 21 | 21 |
+| Cells resized | at most 5 | 1 | 1 |
+| Cells moved | at most 5 | 1 | 1 |
+| Nets rerouted | at most 298 | 238 | 238 |
 
-## Release 1.1: the clock tree rebuild
-
-The rebuild's targets are judged on the final database against run 018. The
-figures below come from run 021 (flow of commit 7656dff, sign-off record
-d65c9cb), from its sign-off or from `make clock-measure` and `make
-net-detours` on its final database; the best figure of earlier attempts
-(runs 019 and 020) is named where it differs.
-
-| Target | Limit | Measured (run 021) | Status |
-| --- | --- | --- | --- |
-| Sign-off in both modes, R4, port budgets, clock slew at TT | SIGNOFF PASS; 60 ps | SIGNOFF PASS (29 checks, after `--record`); R4 +85.9 ps; port-register skew 38.3 ps against 56.1; clock slew 57.5 ps | met |
-| Setup and hold | >= 0 | setup +23.0 ps at SS, +69.0 at TT, +80.1 at FF; hold +11.0, +10.6, +2.7 ps (func) | met |
-| `clk` skew over registers and SRAMs at SS | at most 100 ps (run 018: 186.0) | 123.3 ps final (sign-off), 119.8 ps after the tree | missed |
-| `clk` mean insertion at SS | no later than 471.9 ps, new means given to the chip | 415.8 ps at SS, 306.3 at TT, 242.2 at FF; `reg_clk` 374.9, 252.4, 184.7 ps | met |
-| Tree buffer area, gates apart | 30% below run 018 (280.4 um2) | 97.8 um2 (-65%), with 1,118 gate copies of 295.5 um2 against 146 gates of 38.3 | met |
-| Clock power | 10% below 3.54 mW | 5.23 mW (sign-off); best estimate of three trees 4.99 mW at global route (run 019) | missed |
-| Total power at TT | below 72.70 mW | 74.42 mW (sign-off) | missed |
-| Hold cells, every stage | half of run 018's area (394.9 um2) | 243.5 um2 (62%): tree 139.9, global route 36.5, ECO 67.1 (657 unsized `HB4xp67`); best 235.6 um2 (run 020, third attempt) | missed |
-| Hold cells added at global route | at most 60 | 604 (best of three trials: 179, run 019 B7) | missed |
-| Enable nets | none over both 10 um and 1.3 times Steiner, or each listed (run 018: 83 of 147) | 7 of 606, each listed with its cause in run 021's record (worst `_09454_`, 1.50 times) | listed |
-
-Clock power and hold-cell area are both missed, so by the request's own rule
-release 1.0 stays the release, and the trials and the closing run are
-recorded instead (runs 019 to 021).
+Of the nets, 90 are new, 21 went with the removed cells, 55 changed
+their connections and 73 kept them but were routed again
+(`make rev2-net-changes`). The run 022 record gives the cones, the scan
+stitching, the repair rounds and what a metal-only version would have
+needed.
 
 ## Open items
 
-Release 1.1 (the clock tree of the current flow, run 021):
+Revision 2 (run 022):
 
-- Not released: clock power and hold-cell area both miss (above), though
-  sign-off and `signoff run --release` passed (30 checks each). The
-  confirming build's
-  flow ran on 7656dff and its sign-off steps on d65c9cb, which differ only in
-  `runs/signoff.csv`; its final database is the same file as the closing
-  run's.
-- Clock power rises instead of falling: the active clock now reaches a leaf
-  buffer and a gate copy for every group of gated registers, where release
-  1.0 clocked 146 gates near the root and left the buffers below them idle.
-  Three trees were estimated at global route (`make clock-power`): 5.74 mW
-  (the tree taken), 5.30 mW with the large gates' own idle trees, and 4.99 mW
-  with `BUFx8` throughout, against 3.75 mW for run 018's tree; the last two
-  also put the mean later than release 1.0's or missed setup (run 019). A
-  real cut needs a coarser gating (gates above the leaves, with idle trees
-  below them), which was not tried at sign-off.
-- Hold-cell area: the tree and global route size their cells (139.9 and 36.5
-  um2), but the ECO adds 657 `HB4xp67` of its own, unsized, for 243.5 um2 in
-  all. Global route still adds about 600 cells: three trials (clock wires
-  fitted to global route, sizing to 20 ps, repair and sizing to 20 ps) gave
-  587, 369 and 179, the last two for more area.
-- Skew: the tree builder's leaves spread over 145 ps at SS. Delays ahead of
-  early leaves bring the tree to 120 ps, and the final database reads 123 ps.
-- Each ECO round's hold cells and routing cost SS setup on the trace-back's
-  pointer paths (+20.0 to +4.0 ps in run 021's second round): a 17-load
-  buffer net that was not routed again gained 3.3 fF of coupling to the
-  round's new wires beside it. The FF session keeps its hold cells off the
-  SS-critical nets but not their wires; the SS session's own sizing wins the
-  loss back each round.
-- 7 of the 606 enable nets of the gate copies are routed over both 1.3 times
-  and 10 um beyond their Steiner length (run 018: 83 of 147), worst 1.50
-  times. Each runs from its driver in the column east of a pointer-store SRAM
-  to a copy in the next channel west. The enable logic is not cloned, by the
-  plan.
-- Run 021's views (not released) are optimistic on output setup by up to 7.2
-  ps at SS and 9.2 ps at FF on `res_tvalid`, `res_tdata[16]` and
-  `res_tlast`, as release 1.0's were; the integration notes give both sets of
-  guard bands.
+- `rc_fit` stands as in release 1.0 (below). The ECO keeps release 1.0's
+  route, and the fit belongs to the flow, so it was not measured again.
+- CI (`make ci`) now also runs revision 2's function checks, synthesizes its
+  RTL and runs `signoff run --early` on that netlist. A rehearsal of
+  `.ci/run` on a fresh clone of 9508992 with an empty HOME passed in
+  1,488 s, 4 min 48 s over the 20-minute aim. It ran beside the rebuild's
+  route stage (14 threads) on this 15-core machine, so it is a figure under
+  load. Revision 2's checks added about 520 s (its mutants 241 s,
+  coverage and bench about 60 s, synthesis about 100 s, the early check
+  about 100 s), and none of the checks that the requirements give CI was
+  cut.
+- The new flops go into the shortest chains, so their scan wires run up to
+  140 um (`u_traceback.skid_data[20]` into chain 13), and the first repair
+  round buffered six scan nets for edges over 300 ps at SS. The chains stay
+  within one flop of each other (415 or 416 flops).
+- The bench's two surviving mutants are the same as release 1.0's
+  (`u_prefix_odd.macro_write_enable` stuck at 1 and `u_traceback.last_sent`
+  stuck at 1, neither in the changed logic). `make rev2-prove-mutants` proved
+  again on revision 2's RTL that neither changes a port. Release 1.0's third
+  survivor (the reader's `frame_begin` inverted) is caught by revision 2's
+  bench, since the frame number now reaches the result word.
+- The `ID` read after a core reset uses the first register cycle that starts
+  after `rst_n` rises; a register cycle that contains the rising edge is not
+  tried. The model's new frame-number argument has no test of its own in
+  `tests/test_model.py`, which tests revision 1's model; the bench does not
+  use the model at run time.
+- No second build from an empty folder ran for release 2.0. Run 022's first
+  part is a second build of release 1.0 (its final database equals run
+  018's), and its ECO gave the same final database, file for file, as the ECO's trial round on run 018's
+  database.
+- Run 022's global-route database (`5_3_grt.odb`) differs from run 018's copy,
+  while every database before it and the routed database after it are the
+  same files. The cause was not traced.
 
 Release 1.0 (run 018):
 
@@ -152,9 +143,7 @@ Release 1.0 (run 018):
   best estimate before it (global route's density) gave 80.3%. Post-tree
   slack comes within 30 ps on 150 of 200 endpoints (153 in run 011). The
   correlation table (`doc/correlation.rst`) gives the figures by layer and
-  the misses by cause; in the current commit it is rewritten from run 021
-  (74.9% of nets, 140 of 200 endpoints), and release 1.0's commit holds run
-  018's.
+  the misses by cause.
 - 83 of the 147 clock-gate enable nets are routed over 1.3 times their
   Steiner length (worst 2.12 times, `make net-detours`), all of them across
   the pointer-store SRAM `group[1].plane[2]`: the tree builder moves each
@@ -223,6 +212,17 @@ Release 1.0 (run 018):
   draws them, and LVS traces metal to the cells' pins, since the kit has no
   LVS deck.
 
+The clock tree rebuild (runs 019 to 021, last at commit 2226571):
+
+- Not released. Its closing run, run 021, gave SIGNOFF PASS with tree
+  buffers 65% smaller (97.8 um2 against 280.4) and `clk`'s mean 56 ps
+  earlier (415.8 ps at SS), but its clock power rose from 3.54 to 5.23 mW
+  (target 3.19) and its hold-cell area missed (243.5 um2 against 197.5), so by
+  the request's own rule release 1.0 stayed the release and main builds
+  release 1.0's tree again. Skew (123.3 ps against 100) and global route's
+  hold cells (604 against 60) missed too. The runs' records keep the planned
+  tree with their commits.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -231,12 +231,13 @@ Release 1.0 (run 018):
 | `sim/` | Behavioural models of the two SRAM macros with true writes |
 | `tb/` | The self-checking top-level testbench and its README |
 | `model/` | The bit-exact Python reference model |
-| `tests/` | The case generator and the model's own tests, `tests/faults/` (review findings planted back as faults), `tests/formal/` (proofs for the mutants that survive the bench), and `tests/cases/` (generated) |
+| `tests/` | The case generator and the model's own tests, `tests/faults/` (review findings planted back as faults, and the faults of revision 2's change, written against its patched copy), `tests/formal/` (proofs for the mutants that survive the bench), and `tests/cases/` (generated) |
+| `eco/` | Revision 2 as patches to the RTL, bench, model and a formal harness, which the make applies to a copy under `build/rev2` |
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
-| `flow/` | The ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, stage figures against sign-off, hand-off views), the generators of the correlation and margin tables, and seven diagnostics (RC paths, RC neighbours, net detours, hold cells, view timing, clock tree measure, clock power) |
-| `signoff/` | The sign-off configuration, the specification's limits and pending items |
+| `flow/` | The ORFS synthesis settings and our own OpenROAD stages, with revision 2's ECO stages (`rev2_cones.py`, `rev2_patch.tcl`, `rev2_repair.tcl`) |
+| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, stage figures against sign-off, hand-off views), the generators of the correlation and margin tables, and eight diagnostics (RC paths, RC neighbours, net detours, hold cells, view timing, clock tree measure, clock power, an ECO's net changes) |
+| `signoff/` | The sign-off configurations of release 1.0 (`stixel.toml`) and revision 2 (`stixel_rev2.toml`), the specification's limits and pending items |
 | `doc/` | Specification, interface, integration notes, design review, correlation and margin tables, and the release notes |
 | `runs/` | The run table, run records, `signoff.csv` and the layout picture |
 
@@ -252,26 +253,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's own tests, `signoff run signoff/stixel.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement with
-the floorplan, scan and SLVT checks, and `signoff run --early` on the placed
-database. A rehearsal of `.ci/run` on a fresh clone of commit a0cc732, with
-an empty HOME, passed in 698 s.
+It runs the model's own tests, `signoff run --only
+lock,design,bench,mutants,coverage` on `signoff/stixel.toml` and on
+`signoff/stixel_rev2.toml` (the patched copy), the flow through global
+placement with the floorplan, scan and SLVT checks, `signoff run --early` on
+the placed database, and revision 2's synthesis with `signoff run --early` on
+its netlist. A rehearsal of `.ci/run` on a fresh clone of 9508992, with an
+empty HOME, passed in 1,488 s beside a route stage (open items).
 
-`make signoff` builds the level from the checkout to GDS, runs `signoff run
-signoff/stixel.toml` in both modes, compares the finishing stage's timing with
-sign-off's (`make stage-signoff`), writes and checks the hand-off views
-(`make views`, `make view-timing`), and then runs the project's own scripts:
-scan flush, four-state simulation, floorplan and SLVT checks on the final
-database, shift-mode IR drop, RC fit, check and paths, stage margins, the
-clock tree measure and the enable-net detours. Each
-step runs, and the target fails if any failed, as it does while `rc_fit`
-stands. In run 018 it took 2 h 24 min from an empty build folder: 1 h 48
-min to the GDS (66 minutes of it in the route stage, with detailed routing on
-14 threads), 20 minutes for sign-off and 15 minutes for the rest. Run 021's
-confirming build took 1 h 28 min to the GDS (30 minutes in the route stage,
-about 41 in the three ECO rounds) beside another build, and 20 minutes for
-sign-off.
+`make signoff` builds release 1.0 from the checkout to GDS, and then runs two
+lists of steps side by side, each in its own folders. The first runs `signoff
+run signoff/stixel.toml` in both modes, compares the finishing stage's timing
+with sign-off's (`make stage-signoff`), writes and checks the hand-off views
+(`make views`, `make view-timing`), and runs the project's own scripts: scan
+flush, four-state simulation, floorplan and SLVT checks on the final
+database, shift-mode IR drop, RC fit, check and paths, and stage margins. The
+second builds revision 2 by its ECO (`make rev2-gds`), then does the same for
+it with `signoff/stixel_rev2.toml` (`rev2-signoff-full`, `rev2-stage-signoff`,
+`rev2-views`, `rev2-view-timing`, `rev2-check-scan`, `rev2-check-xprop`,
+`rev2-check-final`, `rev2-shift-ir`), lists its changed nets
+(`rev2-net-changes`) and proves the bench's surviving mutants again on its
+RTL (`rev2-prove-mutants`). Each step runs, and the target fails if any
+failed, as it does while `rc_fit` stands. In run 022 the two lists took 81 minutes after
+release 1.0's GDS, of which revision 2's ECO took about 31 (patch and its
+routing 8, two repair rounds 18, finishing 2, with stage timing). Release 1.0's
+GDS itself takes about 1 h 50 min from an empty folder, an hour of it in the
+route stage (run 018; run 022's route stage was stopped once and ran again).
 
 After it, `make handoff-tables RUN=NNN` writes `doc/correlation.rst` and
 `doc/margins.rst` from the build folder, and `make runs/layout.png` makes the
@@ -297,9 +304,11 @@ layers that the block blocks over it. `make view-timing` reads each
 functional pair into a parent of one instance and compares its port slacks
 with the routed block's. The integration notes in `doc/integration.rst`
 describe the views and what the chip must give the block, and the release
-notes in `doc/release-1.0.rst` list what release 1.0 delivers.
+notes list what each release delivers. `make rev2-views` and `make
+rev2-view-timing` do the same for revision 2 under `build/rev2/views/`.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the
-content of its inputs changes), `make check-scan DB=...`, `check-xprop`,
+content of its inputs changes), `rev2-sources`, `rev2-synth`, `rev2-patch`
+and `rev2-gds` (revision 2's copy, netlist, patched and final databases), `make check-scan DB=...`, `check-xprop`,
 `rc-fit`, `rc-check`, `rc-paths`, `rc-neighbours`, `hold-cells` and `margins`.
