@@ -309,8 +309,8 @@ fixed as below. The last column names the check or run that shows each fix.
        trace-back is tested as taken only after the last word.
      - ``[[fault]]`` entries of ``signoff/stixel_rev2.toml`` (skid register
        without the field, field one bit off, nonzero bit in 31:24, number
-       from the last accepted foot word), and a revision 2 bench run with a
-       start offered while words leave
+       from the last accepted foot word), and revision 2's ``+test=gaps``
+       runs, which offer the next start while the words leave
    * - E2
      - The bench took its expected ID from the RTL package, so a fault that
        leaves ``ID_VALUE`` at revision 1's value moves the bench's
@@ -319,7 +319,8 @@ fixed as below. The last column names the check or run that shows each fix.
      - The patched bench holds ``0x53545802`` as a constant of its own, taken
        from the interface document.
      - The revision 2 bench's own constant, a ``[[fault]]`` with ``ID_VALUE``
-       left at revision 1, and an ``ID`` read after each reset
+       left at revision 1, and the ``ID`` reads after each reset in
+       revision 2's ``+test=resets`` run
    * - E3
      - A ``[frozen]`` table that excepts only the patch's cells fails as soon
        as repair resizes and moves a cell of the starting database, or the
@@ -351,7 +352,8 @@ fixed as below. The last column names the check or run that shows each fix.
      - minor
      - One bench run sends the later foot words of a frame with another
        number.
-     - Revision 2 bench run with differing foot-word frame numbers
+     - Revision 2's ``+test=workload`` and ``+test=gaps`` runs, whose foot
+       words of columns 1 to 479 carry other numbers
    * - E7
      - The base configuration allows ``res_tdata[17]`` to ``res_tdata[23]``
        as constant outputs, which in revision 2 would let a field stuck at
