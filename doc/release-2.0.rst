@@ -1,8 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 of the stixel engine is commit @@R2COMMIT@@. It is revision 2 of the
-block: every result word carries the number of its frame in bits 23:17, and
+Release 2.0 of the stixel engine is revision 2 of the block: every result word carries the number of its frame in bits 23:17, and
 ``ID`` reads ``0x53545802``. Nothing else changes at the ports and registers
 (the interface document gives both revisions). The block was made as a
 functional ECO on release 1.0's routed database by run 022, which rebuilt
@@ -71,7 +70,13 @@ planted faults), and wrote revision 2's figures into ``runs/signoff.csv``
     PASS  faults       18 of 18 items passed, 339 s
     SIGNOFF PASS stixel_rev2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-@@RELEASE_RUN@@
+``signoff run signoff/stixel_rev2.toml --release`` on the same build, with
+revision 2's rows in ``runs/signoff.csv``, gave SIGNOFF PASS with 31 checks,
+``record`` included, and named no open item::
+
+    PASS  faults       18 of 18 items passed, 222 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stixel_rev2: 31 passed; not applicable: antenna, rebuilt, levels
 
 The project's own scripts pass on revision 2's final database: scan flush
 through 16 chains, four-state simulation, floorplan and SLVT checks,

@@ -176,7 +176,13 @@ wrote revision 2's rows into ``runs/signoff.csv`` (commit 5fed0f3)::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS stixel_rev2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-@@RELEASE@@
+``signoff run signoff/stixel_rev2.toml --release`` on the same build, with
+revision 2's rows in ``runs/signoff.csv``, gave SIGNOFF PASS with 31 checks,
+``record`` included, and named no open item::
+
+    PASS  faults       18 of 18 items passed, 222 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stixel_rev2: 31 passed; not applicable: antenna, rebuilt, levels
 
 Revision 2's own scripts passed on its final database: scan flush through
 the 16 chains (``rev2-check-scan``), four-state simulation of the patched RTL

@@ -13,8 +13,8 @@ OpenROAD stages.
 ![Routed block of revision 2, run 022](runs/layout.png)
 
 There are two releases. Release 1.0 (commit 2e93c98, release notes
-"Release 1.0") is revision 1, built by run 018. Release 2.0 (commit
-@@R2COMMIT@@, release notes "Release 2.0") is revision 2, which puts the frame
+"Release 1.0") is revision 1, built by run 018. Release 2.0 (release
+notes "Release 2.0") is revision 2, which puts the frame
 number of each frame's column 0 foot word into bits 23:17 of every result word
 and reads `0x53545802` from `ID`. It is made as a functional ECO on release
 1.0's routed database, with the frozen RTL, bench and flow left as they are
@@ -27,7 +27,8 @@ build folder, byte for byte (`6_final.odb` MD5 6165c6fd...), and
 included. Run 022 then made revision 2 by its ECO on that database, and
 `signoff run signoff/stixel_rev2.toml` gave **SIGNOFF PASS** with 30 checks
 (its `[frozen]` check, goals and 18 faults among them) in its `--record` run
-(commit 5fed0f3); the release run gave @@RELEASE_VERDICT@@. Neither
+(commit 5fed0f3); the release run (`signoff run --release`) then gave **SIGNOFF PASS** with 31
+checks, `record` included. Neither
 release is **signed off as a whole**: the per-layer RC fit, one of the
 flow's deliverables, misses both of its targets and stands in
 `signoff/pending` (`rc_fit`) with its best figures and their cause.
