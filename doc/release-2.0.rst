@@ -1,17 +1,19 @@
 Release 2.0
 ===========
 
-Release 2.0 of the stixel engine is revision 2 of the block: every result word carries the number of its frame in bits 23:17, and
+Release 2.0 of the stixel engine is commit 1299ac1. It is revision 2 of the
+block: every result word carries the number of its frame in bits 23:17, and
 ``ID`` reads ``0x53545802``. Nothing else changes at the ports and registers
 (the interface document gives both revisions). The block was made as a
 functional ECO on release 1.0's routed database by run 022, which rebuilt
 release 1.0's database from an empty build folder and then ran the ECO on it.
 
-The frozen RTL, testbench, cases and flow of release 1.0 are unchanged. The
-change is held as patches in ``eco/`` (RTL, bench, model and the formal
-harness), which ``make rev2-sources`` applies to a copy under
-``build/rev2``, and the ECO is a set of scripted stages on release 1.0's
-final database.
+The commit after it only names it in these notes and in the project's
+overview, and adds the time of the last CI rehearsal. The frozen RTL,
+testbench, cases and flow of release 1.0 are unchanged. The change is held as
+patches in ``eco/`` (RTL, bench, model and the formal harness), which ``make
+rev2-sources`` applies to a copy under ``build/rev2``, and the ECO is a set of
+scripted stages on release 1.0's final database.
 
 Delivered
 ---------
@@ -146,5 +148,6 @@ Open
 - The items of release 1.0 that the ECO does not touch stand as its notes
   give them (the monitor's connections, the views' optimism on three outputs,
   the enable-net detours, the hold cells).
-- CI took 1,488 s in its rehearsal, beside a route stage, over the aim of 20
-  minutes (PAVANE-STX stixel engine, section Open items).
+- CI now runs revision 2's function checks, synthesis and early check too.
+  Its rehearsal on a fresh clone of 1299ac1 took 1,071 s, within the aim of
+  20 minutes.

@@ -296,8 +296,9 @@ What failed or went unchecked
   and did not stop. Setup needed no sizing in this run.
 - The scan wires of the new flops run up to 140 um, and six of them needed a
   buffer for their edges at SS.
-- The CI rehearsal on 9508992 took 1,488 s, over the 20-minute aim, while
-  this run's route stage shared the machine.
+- A CI rehearsal on 9508992 took 1,488 s, over the 20-minute aim, while
+  this run's route stage shared the machine. The rehearsal on 1299ac1, alone
+  on the machine, took 1,071 s.
 - The model's new frame-number argument has no test in
   ``tests/test_model.py``. The ``ID`` read after a core reset uses the first
   register cycle that starts after ``rst_n`` rises.

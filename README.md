@@ -12,26 +12,27 @@ OpenROAD stages.
 
 ![Routed block of revision 2, run 022](runs/layout.png)
 
-There are two releases. Release 1.0 (commit 2e93c98, release notes
-"Release 1.0") is revision 1, built by run 018. Release 2.0 (release
-notes "Release 2.0") is revision 2, which puts the frame
-number of each frame's column 0 foot word into bits 23:17 of every result word
-and reads `0x53545802` from `ID`. It is made as a functional ECO on release
-1.0's routed database, with the frozen RTL, bench and flow left as they are
-and the change held as patches in `eco/` that the make applies to a copy.
+There are two releases. Release 1.0 (commit 2e93c98, release notes "Release
+1.0") is revision 1, built by run 018. Release 2.0 (commit 1299ac1, release
+notes "Release 2.0") is revision 2, which puts the frame number of each
+frame's column 0 foot word into bits 23:17 of every result word and reads
+`0x53545802` from `ID`. It is made as a functional ECO on release 1.0's
+routed database, with the frozen RTL, bench and flow left as they are and the
+change held as patches in `eco/` that the make applies to a copy.
 
-Main builds release 1.0 again: its flow stages and their make rules have their
-2e93c98 content, and run 022 rebuilt run 018's final database from an empty
-build folder, byte for byte (`6_final.odb` MD5 6165c6fd...), and
-`signoff run signoff/stixel.toml` gave **SIGNOFF PASS** on it with 30 checks, `record` against run 018's figures
-included. Run 022 then made revision 2 by its ECO on that database, and
-`signoff run signoff/stixel_rev2.toml` gave **SIGNOFF PASS** with 30 checks
-(its `[frozen]` check, goals and 18 faults among them) in its `--record` run
-(commit 5fed0f3); the release run (`signoff run --release`) then gave **SIGNOFF PASS** with 31
-checks, `record` included. Neither
-release is **signed off as a whole**: the per-layer RC fit, one of the
-flow's deliverables, misses both of its targets and stands in
-`signoff/pending` (`rc_fit`) with its best figures and their cause.
+Main builds release 1.0 again: its flow stages and their make rules have
+their 2e93c98 content, and run 022 rebuilt run 018's final database from an
+empty build folder, byte for byte (`6_final.odb` MD5 6165c6fd...).
+`signoff run signoff/stixel.toml` gave **SIGNOFF PASS** on it with 30
+checks, `record` against run 018's figures included. Run 022 then made
+revision 2 by its ECO on that database, and `signoff run
+signoff/stixel_rev2.toml` gave **SIGNOFF PASS** with 30 checks (its
+`[frozen]` check, goals and 18 faults among them) in its `--record` run
+(commit 5fed0f3). The release run (`signoff run --release`) then gave
+**SIGNOFF PASS** with 31 checks, `record` included. Neither release is
+**signed off as a whole**: the per-layer RC fit, one of the flow's
+deliverables, misses both of its targets and stands in `signoff/pending`
+(`rc_fit`) with its best figures and their cause.
 
 The RTL of commit 0d9a90c is frozen. The outline fixed at freeze (a die of
 291.816 x 234.360 um, 68,390 um2, around a core of 287.496 x 230.040 um) is a
@@ -42,8 +43,9 @@ those fixed sizes.
 
 Release 1.0's figures come from run 018 (commit 8e7e82c, RTL of 0d9a90c),
 which run 022 rebuilt to the same final database. Revision 2's come from run
-022 (release 1.0 rebuilt by `make gds` on ba1a71e, then `make signoff` on 17d1843, sign-off record 5fed0f3). Each is sign-off's figure, or the named script's on that
-run's final database.
+022 (release 1.0 rebuilt by `make gds` on ba1a71e, then `make signoff` on
+17d1843, sign-off record 5fed0f3). Each is sign-off's figure, or the named
+script's on that run's final database.
 
 | Target | Limit | Release 1.0 (run 018) | Revision 2 (run 022) | Status |
 | --- | --- | --- | --- | --- |
@@ -101,13 +103,11 @@ Revision 2 (run 022):
   route, and the fit belongs to the flow, so it was not measured again.
 - CI (`make ci`) now also runs revision 2's function checks, synthesizes its
   RTL and runs `signoff run --early` on that netlist. A rehearsal of
-  `.ci/run` on a fresh clone of 9508992 with an empty HOME passed in
-  1,488 s, 4 min 48 s over the 20-minute aim. It ran beside the rebuild's
-  route stage (14 threads) on this 15-core machine, so it is a figure under
-  load. Revision 2's checks added about 520 s (its mutants 241 s,
-  coverage and bench about 60 s, synthesis about 100 s, the early check
-  about 100 s), and none of the checks that the requirements give CI was
-  cut.
+  `.ci/run` on a fresh clone of 1299ac1 with an empty HOME, alone on this
+  15-core machine, passed in 1,071 s, within the 20-minute aim. Revision 2's
+  checks take about 300 s of it (function checks 167 s, synthesis 94 s, the
+  early check 34 s). An earlier rehearsal on 9508992, beside a route stage,
+  took 1,488 s.
 - The new flops go into the shortest chains, so their scan wires run up to
   140 um (`u_traceback.skid_data[20]` into chain 13), and the first repair
   round buffered six scan nets for edges over 300 ps at SS. The chains stay
@@ -125,8 +125,8 @@ Revision 2 (run 022):
   use the model at run time.
 - No second build from an empty folder ran for release 2.0. Run 022's first
   part is a second build of release 1.0 (its final database equals run
-  018's), and its ECO gave the same final database, file for file, as the ECO's trial round on run 018's
-  database.
+  018's), and its ECO gave the same final database, file for file, as the
+  ECO's trial round on run 018's database.
 - Run 022's global-route database (`5_3_grt.odb`) differs from run 018's copy,
   while every database before it and the routed database after it are the
   same files. The cause was not traced.
@@ -259,8 +259,8 @@ lock,design,bench,mutants,coverage` on `signoff/stixel.toml` and on
 `signoff/stixel_rev2.toml` (the patched copy), the flow through global
 placement with the floorplan, scan and SLVT checks, `signoff run --early` on
 the placed database, and revision 2's synthesis with `signoff run --early` on
-its netlist. A rehearsal of `.ci/run` on a fresh clone of 9508992, with an
-empty HOME, passed in 1,488 s beside a route stage (open items).
+its netlist. A rehearsal of `.ci/run` on a fresh clone of 1299ac1, with an
+empty HOME, passed in 1,071 s.
 
 `make signoff` builds release 1.0 from the checkout to GDS, and then runs two
 lists of steps side by side, each in its own folders. The first runs `signoff
@@ -311,5 +311,5 @@ rev2-view-timing` do the same for revision 2 under `build/rev2/views/`.
 Other targets: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`,
 `route`, `eco`, `finish` and `gds` (each stage runs again only when the
 content of its inputs changes), `rev2-sources`, `rev2-synth`, `rev2-patch`
-and `rev2-gds` (revision 2's copy, netlist, patched and final databases), `make check-scan DB=...`, `check-xprop`,
-`rc-fit`, `rc-check`, `rc-paths`, `rc-neighbours`, `hold-cells` and `margins`.
+and `rev2-gds` (revision 2's copy, netlist, patched and final databases),
+`make check-scan DB=...`, `check-xprop`, `rc-fit`, `rc-check`, `rc-paths`, `rc-neighbours`, `hold-cells` and `margins`.
