@@ -421,12 +421,12 @@ Review of release 2.1
 Release 2.1 repairs two faults of release 2.0 by one ECO on its routed
 database: ``res_tvalid`` during a core reset, and the choice between two held
 starts after a mismatch or reset. The change was reviewed once, before its
-layout run, by a reviewer who had no part in it and got the requirements, the
-request, the specification, the interface and the RTL patch. The reviewer
-worked the cases through the rule by hand and with the reader alone in a
-simulation. The first three rows changed the rule, and the last row was found
-afterwards by the stream model's tests. The last column names the check or
-run that shows each fix.
+layout run, in a review apart from the change's writing that got the
+requirements, the request, the specification, the interface and the RTL
+patch, and worked the cases through the rule by hand and with the reader
+alone in a simulation. The first three rows changed the rule. G6 was found
+afterwards by the stream model's tests, and G7 by the layout run (run 024).
+The last column names the check or run that shows each fix.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +471,8 @@ run that shows each fix.
        one-cycle event, which one register-clock edge in two samples, against
        "no event is counted" (also in release 2.0).
      - minor
-     - The documents say that such a mismatch may or may not be counted. The
-       RTL is unchanged.
+     - The documents say that such a mismatch is counted only if
+       ``reg_phase`` is high in the next cycle. The RTL is unchanged.
      - Interface, section Requests that meet
    * - G5
      - The documents described the reset gate for the ready outputs only, gave
@@ -481,12 +481,11 @@ run that shows each fix.
        stay sent, and gave a ``res_tvalid`` guard band measured on release
        1.0's views.
      - minor
-     - The specification gives the gate and the 188 ps budget, the interface
-       the open packet, and the integration notes the arc. The guard band
-       waits for views of a release 2.1 layout that meets timing.
+     - The specification gives each gate, the interface the open packet, and
+       the integration notes the arcs. The guard band comes from views of the
+       release 2.1 layout.
      - Specification and interface; ``make rel21-views`` and ``make
-       rel21-view-timing`` have not run on such a layout (run 024 missed the
-       path by 116.0 ps)
+       rel21-view-timing``
    * - G6
      - A stray beat start on beat 127 of a column carries ``disp_tlast``. With
        the next frame's number it pairs, fails again as beat 0 of the frame it
@@ -497,3 +496,19 @@ run that shows each fix.
      - Dropping the start that caused the mismatch does not count as a
        decision, so the next decision again goes by count.
      - Stray beat 127 case of ``+test=resync`` (fault ``rel21_kept_drop_decides``) and the model's kept-start test
+   * - G7
+     - Gating ``res_tvalid`` by ``rst_n`` as well as the core's reset copy
+       puts a path from ``rst_n`` on the west edge to ``res_tvalid`` on the
+       south edge, about 195 um, with 188 ps for it, into a layout whose pins
+       and cells are fixed. Release 2.1's ECO missed it by 116.0 ps at SS
+       after two repair rounds (run 024).
+     - serious
+     - ``res_tvalid`` is gated by the reset copy alone, so it is low from the
+       second cycle of a core reset, the first cycle in which the core is
+       held in reset, and no path runs from ``rst_n`` to it. A word offered in
+       the first cycle can still leave at its end and counts as sent; a frame
+       whose last word leaves so is counted only if ``reg_phase`` is high in
+       the next cycle. The trace-back needs no gate of its own, since the same
+       copy resets it.
+     - Reset cases of ``+test=resets`` (faults ``rel21_valid_ungated``,
+       ``rel21_event_outlasts_reset``); the release 2.1 ECO's timing

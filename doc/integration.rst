@@ -355,11 +355,15 @@ after reset.
      - After it rises
    * - ``rst_n``
      - The core's control state resets through the block's registered copy of
-       ``rst_n``. ``disp_tready``, ``foot_ready`` and ``res_tvalid`` are low,
-       gated by the pin itself. A running frame is lost and sends no further
-       words, and no frame is counted. The configuration copy returns to the
-       register defaults. The register file and the AXI4-Lite port work on and
-       keep their values.
+       ``rst_n``. ``disp_tready`` and ``foot_ready`` are low, gated by the pin
+       itself. ``res_tvalid`` is gated by the registered copy: a word offered
+       in the first cycle with ``rst_n`` low can still be taken at the edge
+       that ends it, and none after. A frame whose last word has not left is
+       lost and sends no further words. A frame whose last word left at that
+       edge is whole at the consumer but is counted only if ``reg_phase`` is
+       high in the next cycle. The configuration copy returns to the register
+       defaults. The register file and the AXI4-Lite port work on and keep
+       their values.
      - The three outputs stay low in the first core cycle, and a transfer in
        the second cycle is accepted. The block waits for the column 0 foot
        word and a start-of-frame beat, as after a framing mismatch.
@@ -372,14 +376,11 @@ after reset.
      - An access in the first register cycle is accepted and performed
        normally.
 
-Because these outputs are gated by the reset pins, the views carry
-combinational arcs from ``rst_n`` to ``disp_tready``, ``foot_ready`` and
-``res_tvalid``, and from ``reg_rst_n`` to the five AXI4-Lite outputs above.
-The arc to ``res_tvalid`` crosses the block from the west edge to the south
-edge, and its budget is what the ``rst_n`` and ``res_*`` budgets leave of the
-period, less the uncertainty (1,122 - 400 - 500 - 34 = 188 ps). The Stixel engine
-interface, section Requests that meet, gives the full behaviour at a reset in
-mid-transfer.
+Because the ready outputs are gated by the reset pins, the views carry
+combinational arcs from ``rst_n`` to ``disp_tready`` and ``foot_ready``, and
+from ``reg_rst_n`` to the five AXI4-Lite outputs above. ``res_tvalid`` has no
+arc from ``rst_n``. The Stixel engine interface, section Requests that meet,
+gives the full behaviour at a reset in mid-transfer.
 
 Timing views at the chip
 ------------------------
@@ -580,12 +581,11 @@ Release 2.1
 Release 2.1 repairs two faults of release 2.0 as a second ECO, on release
 2.0's routed database. At the ports it differs from release 2.0 in two things:
 
-- ``res_tvalid`` is gated by ``rst_n`` and the core's reset copy like the two
-  ready outputs, as section Resets gives it, with an arc from ``rst_n`` and
-  the 188 ps budget. In releases 1.0 and 2.0 the trace-back clears
-  ``res_tvalid`` through the core's registered copy alone, so it can stay
-  high in the first two cycles of a core reset, and their views have no arc
-  from ``rst_n`` to it.
+- ``res_tvalid`` is gated by the core's reset copy at the port, as section
+  Resets gives it, so it is low from the second cycle of a core reset. In
+  releases 1.0 and 2.0 only the trace-back's register clears it, through the
+  same copy, so it can stay high in the first two cycles of a core reset and
+  a frame's last word can leave uncounted in the second.
 - The words and beats that the block drops after a mismatch or a core reset
   follow the rule of the Stixel engine specification, section Framing and
   resynchronization.

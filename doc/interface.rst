@@ -243,20 +243,29 @@ Configuration write in mid-frame                 No effect on the running frame.
 Configuration write during a trace-back, or      The frame of that foot word uses the value
 before the foot word of column 0                 held at the edge where the foot word is
                                                  accepted
-``rst_n`` alone, in mid-transfer                 Both core ready outputs and ``res_tvalid``
-                                                 are low while ``rst_n`` is low and in the
-                                                 cycle after, so no transfer takes place on a
-                                                 core port. The running frame is lost. It
-                                                 sends no further words and no ``res_tlast``,
-                                                 so the words that it has sent are followed by
-                                                 the next frame's words in the same packet.
-                                                 The reader resynchronizes as after a
-                                                 mismatch, and the configuration copy returns
-                                                 to the defaults. Registers keep their values.
-                                                 A mismatch found in the cycle in which
-                                                 ``rst_n`` falls may or may not be counted,
-                                                 because the reset cuts its event to one core
-                                                 cycle. No other event is counted
+``rst_n`` alone, in mid-transfer                 Both core ready outputs are low while
+                                                 ``rst_n`` is low and in the cycle after.
+                                                 ``res_tvalid`` is low from the second cycle
+                                                 with ``rst_n`` low to the first cycle after
+                                                 ``rst_n`` rises. In the first cycle with
+                                                 ``rst_n`` low it follows the trace-back, and
+                                                 a word taken at the end of that cycle counts
+                                                 as sent. A frame whose last word has not left
+                                                 is lost. It sends no further words and no
+                                                 ``res_tlast``, so the words that it has sent
+                                                 are followed by the next frame's words in the
+                                                 same packet. The
+                                                 reader resynchronizes as after a mismatch,
+                                                 and the configuration copy returns to the
+                                                 defaults. Registers keep their values. If
+                                                 the word taken at the end of the first cycle
+                                                 with ``rst_n`` low is a frame's last, the
+                                                 consumer has the whole frame, but the frame
+                                                 is counted only if ``reg_phase`` is high in
+                                                 the second cycle, because the reset cuts its
+                                                 event to that cycle. A mismatch found in the
+                                                 first cycle with ``rst_n`` low is counted by
+                                                 the same rule. No other event is counted
 ``reg_rst_n`` alone, in mid-transfer             AXI4-Lite ready and valid outputs are low
                                                  while ``reg_rst_n`` is low, a half-done access
                                                  is dropped and gets no response, and every

@@ -417,8 +417,9 @@ in shift mode ``reg_clk`` is ``clk``.
 An event from the core to the register file (a mismatch or a finished frame)
 is a pulse exactly two core cycles long, so that exactly one register-clock
 edge samples it whatever the phase. When ``rst_n`` falls in the cycle that
-finds a mismatch, the reset cuts its pulse to one cycle, which one
-register-clock edge in two samples. The core never raises the same event in
+finds a mismatch, or in the cycle at whose end a frame's last result word
+leaves, the reset cuts its pulse to the next cycle alone, which the register
+clock samples only if ``reg_phase`` is high in it. The core never raises the same event in
 two cycles closer than four apart.
 
 Both resets are synchronous and active low. ``rst_n`` resets the core's control
@@ -426,11 +427,17 @@ state, and the core registers its own copy for the fan-out. ``reg_rst_n``
 resets the register file to its defaults and the AXI4-Lite interface, and
 ``reg_phase`` must keep toggling while it is low. Datapath registers carry no
 reset. No port accepts a transfer while the logic behind it is in reset: each
-core ready output and ``res_tvalid`` is the AND of its flop, the raw ``rst_n``
-and the registered copy, so it is low in the reset cycles and in the cycle
-after, and each AXI4-Lite ready output is the AND of its flop and the raw
-``reg_rst_n``. The trace-back takes a result word as sent only through the same
-gate, so a frame is never counted for a word that did not leave.
+core ready output is the AND of its flop, the raw ``rst_n`` and the registered
+copy, so it is low in the reset cycles and in the cycle after, and each
+AXI4-Lite ready output is the AND of its flop and the raw ``reg_rst_n``.
+``res_tvalid`` is the AND of the trace-back's output flop and the inverse of
+the registered copy, so that no result word leaves while the core is held in
+reset: it is low from the cycle after the first edge that samples ``rst_n``
+low to the first cycle after ``rst_n`` rises. A word offered in the first
+cycle with ``rst_n`` low still leaves at the edge that ends it, the edge at
+which the core's reset begins, and the trace-back takes it as sent. The
+trace-back is reset by the same copy, so a handshake that the gate hides
+changes no register that outlasts the reset.
 
 The core takes a copy of every configuration register when it accepts the
 foot word of column 0, and that copy resets to the register defaults. After a
@@ -480,10 +487,11 @@ result stream, 1.2 ns on AXI4-Lite, 400 ps in on ``rst_n`` and 800 ps in on
 ``reg_rst_n``. Every other port, and every port in shift mode, gets half its
 clock's period. The reset budgets are tighter than half a period because each
 reset gates its domain's ready outputs within the cycle: 400 + 560 + 34 ps
-leaves 128 ps for the gate and wire from ``rst_n`` to ``disp_tready``. The
-same gate on ``res_tvalid`` leaves 1,122 - 400 - 500 - 34 = 188 ps for the
-path from ``rst_n`` on the west edge to ``res_tvalid`` on the south edge, about
-195 um apart.
+leaves 128 ps for the gate and wire from ``rst_n`` to ``disp_tready``. No
+path runs from ``rst_n`` to ``res_tvalid``: it would have 1,122 - 400 - 500 -
+34 = 188 ps from ``rst_n`` on the west edge to ``res_tvalid`` on the south
+edge, about 195 um apart, across a layout whose pins and cells are fixed, so
+``res_tvalid`` is gated by the registered copy alone.
 
 Each flow stage carries a setup margin that must cover the next stage's loss.
 We start with 15% of the period at synthesis, 8% at placement, 5% after the

@@ -1,27 +1,3 @@
---- a/tests/formal/design.sv
-+++ b/tests/formal/design.sv
-@@ -93,6 +93,7 @@
-     .res_tdata(),
-     .res_tvalid(),
-     .res_tready,
-+    .result_enable(dut.result_enable),
-     .res_tlast(),
-     .busy(),
-     .frame_event()
-@@ -271,9 +272,11 @@
-                 && recursion_idle && accumulator_idle);
-       if (`TRACEBACK.walking || `TRACEBACK.res_tvalid || `TRACEBACK.skid_valid)
-         assert (`TRACEBACK.busy);
--      if (`TRACEBACK.res_tvalid && `TRACEBACK.res_tlast)
-+      // While rst_n acts, the output and skid registers can load with no word sent, until the
-+      // core reset clears them
-+      if (`TRACEBACK.res_tvalid && `TRACEBACK.res_tlast && !dut.reset)
-         assert (!`TRACEBACK.walking && !`TRACEBACK.skid_valid);
--      if (`TRACEBACK.skid_valid && `TRACEBACK.skid_last)
-+      if (`TRACEBACK.skid_valid && `TRACEBACK.skid_last && !dut.reset)
-         assert (!`TRACEBACK.walking);
-       if (dut.frame_event || `TRACEBACK.event_hold)
-         assert (recursion_idle && accumulator_idle && !`READER.column_open);
 --- a/tests/formal/frame_begin.sv
 +++ b/tests/formal/frame_begin.sv
 @@ -90,7 +90,13 @@

@@ -4,27 +4,25 @@
      .read_pointer(read_pointer)
    );
  
-+  // Result valid is gated like the ready outputs, so no word leaves while rst_n acts
++  // Result valid is gated by the core's reset copy, so that no word leaves while the core is held
++  // in reset. The trace-back is reset by the same copy, so a handshake that the gate hides
++  // changes no register that outlasts the reset.
 +  logic result_valid;
-+  logic result_enable;
 +
-+  assign result_enable = rst_n & ~reset;
-+  assign res_tvalid = result_valid & result_enable;
++  assign res_tvalid = result_valid & ~reset;
 +
    stx_traceback u_traceback (
      .clk(clk),
      .reset(reset),
-@@ -330,8 +337,9 @@
+@@ -330,7 +337,7 @@
      .read_bin(read_bin),
      .read_pointer(read_pointer),
      .res_tdata(res_tdata),
 -    .res_tvalid(res_tvalid),
 +    .res_tvalid(result_valid),
      .res_tready(res_tready),
-+    .result_enable(result_enable),
      .res_tlast(res_tlast),
      .busy(traceback_busy),
-     .frame_event(frame_event)
 --- a/rtl/stx_column_reader.sv
 +++ b/rtl/stx_column_reader.sv
 @@ -4,7 +4,10 @@
@@ -141,59 +139,3 @@
      end
    end
  
---- a/rtl/stx_traceback.sv
-+++ b/rtl/stx_traceback.sv
-@@ -6,7 +6,8 @@
- // A skid register behind the output register lets the walk run from flops
- // alone, so res_tready only steers the two output registers. Every word carries
- // the frame number that the reader took with the frame's first foot word, which
--// holds until the last word has left.
-+// holds until the last word has left. The top gates res_tvalid with
-+// result_enable at the port, and a word counts as sent only through that gate.
- module stx_traceback
-   import stx_pkg::*;
- (
-@@ -23,6 +24,7 @@
-   output logic [31:0] res_tdata,
-   output logic res_tvalid,
-   input  logic res_tready,
-+  input  logic result_enable,
-   output logic res_tlast,
-   output logic busy,
-   output logic frame_event
-@@ -39,13 +41,15 @@
-   logic output_free;
-   logic advance;
-   logic finish;
-+  logic word_sent;
-   logic last_sent;
-   logic skid_valid;
- 
-   assign output_free = !skid_valid;
-   assign advance = walking && pointer_held && output_free;
-   assign finish = walking && column == 0 && output_free;
--  assign last_sent = res_tvalid && res_tready && res_tlast;
-+  assign word_sent = res_tvalid && res_tready && result_enable;
-+  assign last_sent = word_sent && res_tlast;
- 
-   // Next state of the walk
-   logic next_walking;
-@@ -109,6 +113,9 @@
-   logic skid_last;
-   logic output_open;
- 
-+  // The data registers load on the ungated condition, because their clock gates' enables are
-+  // fixed in the layout. In a cycle with result_enable low the trace-back is reset at the end
-+  // of that cycle or the next, so a word that they take then never leaves.
-   assign push = advance || finish;
-   assign push_data = {8'd0, frame_number, column, top};
-   assign output_open = !res_tvalid || res_tready;
-@@ -117,7 +124,7 @@
-     if (reset || abort) begin
-       res_tvalid <= 1'b0;
-       skid_valid <= 1'b0;
--    end else if (output_open) begin
-+    end else if (!res_tvalid || word_sent) begin
-       res_tvalid <= skid_valid || push;
-       skid_valid <= 1'b0;
-     end else begin

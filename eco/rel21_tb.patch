@@ -56,7 +56,15 @@
      plan.gated = 1'b0;
      return plan;
    endfunction
-@@ -548,7 +558,9 @@
+@@ -372,6 +382,7 @@
+   int foot_start_accepts = 0;
+   int foot_start_cycle = 0;
+   int result_accepts = 0;
++  int result_pops = 0;
+   int foot_last_record = -1;
+   int foot_last_column = -1;
+   int column_done_record = -1;
+@@ -548,7 +559,9 @@
        foot_random = xorshift(foot_random);
        if (foot_gap == 0 || int'(foot_random % 100) >= foot_gap) begin
          present = 1'b1;
@@ -67,7 +75,7 @@
        end
      end
      if (!present) begin
-@@ -562,7 +574,7 @@
+@@ -562,7 +575,7 @@
    always @(posedge clk) begin : result_sink
      int id, column, step;
      logic [31:0] table_word, expected;
@@ -76,28 +84,64 @@
        result_accepts++;
        if (expected_records.size() == 0)
          fail($sformatf("unexpected result word %h (tlast %b)", res_tdata, res_tlast));
-@@ -611,8 +623,8 @@
-     if (!rst_n || !rst_n_last) begin
+@@ -586,10 +599,14 @@
+           if (record_start[id] < 0) fail($sformatf("case %0d ended with no first beat seen", record_scene[id]));
+           else if (cycle - record_start[id] > frame_cycles_max) frame_cycles_max = cycle - record_start[id];
+           void'(expected_records.pop_front());
++          result_pops++;
+           result_index = 0;
+           frames_completed++;
+           traceback_pending = 1'b0;
+-          expect_frame_done();
++          // A last word taken at the edge that ends the first reset cycle raises a frame event that
++          // the core reset cuts to the next cycle, which the register clock samples only if
++          // reg_phase is high in it
++          if (rst_n || !reg_phase) expect_frame_done();
+         end
+       end
+     end
+@@ -612,7 +629,7 @@
        if (disp_tready) fail("disp_tready high in a reset cycle or the cycle after");
        if (foot_ready) fail("foot_ready high in a reset cycle or the cycle after");
-+      if (res_tvalid) fail("res_tvalid high in a reset cycle or the cycle after");
      end
 -    if (!rst_n_last && !rst_n_before && res_tvalid) fail("res_tvalid high after rst_n has acted");
++    if (!rst_n_last && res_tvalid) fail("res_tvalid high after an edge that sampled rst_n low");
      if (core_checks) begin
        if (rst_n && rst_n_last && res_tvalid_last && !res_tready_last) begin
          if (!res_tvalid) fail("res_tvalid dropped before its transfer");
-@@ -999,6 +1011,10 @@
+@@ -993,15 +1010,28 @@
+   // are emptied, and the task returns in the second reset cycle, so that the caller can still
+   // schedule words for the first cycle after it.
+   task automatic core_reset(input int length);
++    int stale, pops;
+     core_reset_start = cycle + 1;
+     core_reset_end = cycle + 1 + length;
+     sync_broken = 1'b1;
      @(posedge clk);
      beat_flush = 1'b1;
      foot_flush = 1'b1;
+-    expected_records.delete();
+-    result_index = 0;
+-    traceback_pending = 1'b0;
 +
-+    // The scoreboard is emptied away from both edges of the first reset cycle, so that a word
-+    // taken at the edge before it still counts and any word taken at a later edge is unexpected
++    // The scoreboard keeps the running frames' records through the edge that ends the first reset
++    // cycle, whose word still counts, and drops them in the second, away from its edges. A word
++    // taken at a later edge breaks the protocol check on res_tvalid.
 +    @(negedge clk);
-     expected_records.delete();
-     result_index = 0;
-     traceback_pending = 1'b0;
-@@ -1179,6 +1195,203 @@
++    stale = expected_records.size();
++    pops = result_pops;
++    fork
++      begin
++        @(negedge clk);
++        repeat (stale - (result_pops - pops)) void'(expected_records.pop_front());
++        result_index = 0;
++        traceback_pending = 1'b0;
++      end
++    join_none
+     @(posedge clk);
+   endtask
+ 
+@@ -1179,6 +1209,204 @@
      core_cycles(400);
    endtask
  
@@ -265,8 +309,9 @@
 +  endtask
 +
 +  // rst_n for three cycles from the next cycle, which must be a cycle of the trace-back with a word
-+  // offered. No word may leave and the frame must not count. The next frame is offered from the
-+  // first cycle after the reset and starts as after any reset.
++  // offered. That word may leave at the end of the first reset cycle, and no word after it; the
++  // sink counts the frame by the rule above. The next frame is offered from the first cycle after
++  // the reset and starts as after any reset.
 +  task automatic reset_and_restart(input int next_scene, input string what);
 +    core_reset(3);
 +    foot_release_cycle = core_reset_end;
@@ -301,7 +346,7 @@
    // Workload
    task automatic test_workload();
      watchdog_cycles = 220_000;
-@@ -1258,7 +1471,7 @@
+@@ -1258,7 +1486,7 @@
      logic [31:0] data;
      foot_plan_t foot;
      beat_plan_t beat;
@@ -310,7 +355,7 @@
  
      // Normal write and read timing, for comparison after the resets
      timed_write(ADDR_DCOST, 32'h0000_0005, reg_cycle + 2, aw_reference, w_reference, b_reference);
-@@ -1350,6 +1563,9 @@
+@@ -1350,6 +1578,9 @@
      check_all_registers();
      send_frame(CASE_RESET_AFTER);
  
@@ -320,7 +365,7 @@
      // reg_rst_n in the trace-back with a result word held across it, then ID in the first register
      // cycle after it. The frame's words must not change.
      while (!(expected_records.size() != 0 && result_index >= 200)) @(posedge clk);
-@@ -1379,6 +1595,19 @@
+@@ -1379,6 +1610,19 @@
      wait_results();
      check_counters();
      check_all_registers();
@@ -340,7 +385,7 @@
    endtask
  
    // Framing errors, each followed by a good frame
-@@ -1395,7 +1624,7 @@
+@@ -1395,7 +1639,7 @@
      foot_plan_t foot;
      beat_plan_t beat;
      int number;
@@ -349,7 +394,7 @@
  
      // Foot word of column 3 dropped
      number = take_number();
-@@ -1447,9 +1676,18 @@
+@@ -1447,9 +1691,18 @@
      check_counters();
      core_reset(4);
      check_counters();
@@ -369,7 +414,7 @@
    task automatic held_starts(input bit foot_stale, input int distance, input int stale_columns = 1);
      int number;
      core_reset(4);
-@@ -1460,15 +1698,20 @@
+@@ -1460,15 +1713,20 @@
      else beat_plans.push_back(beat_frame(-1, CASE_PROBE, number, stale_columns, stale_columns == 1 ? 1 : BEATS));
      send_probe(take_number());
      send_lone_foot(take_number());
@@ -394,7 +439,7 @@
  
      // Cut in column 40 and followed at once by a new frame
      number = take_number();
-@@ -1480,6 +1723,12 @@
+@@ -1480,6 +1738,12 @@
      wait_results();
      check_counters();
  
@@ -407,7 +452,7 @@
      // In sync and idle: a column 0 foot word whose number differs from the first beat's
      number = take_number();
      send_lone_foot(number);
-@@ -1491,13 +1740,14 @@
+@@ -1491,13 +1755,14 @@
  
      // In sync: a first beat whose number is older than the column 0 foot word's
      configure(CASE_PROBE);
@@ -423,7 +468,7 @@
      check_register(ADDR_STATUS, 1'b1);
      wait_results();
      check_counters();
-@@ -1515,14 +1765,17 @@
+@@ -1515,14 +1780,17 @@
      wait_inputs_done();
      check_counters();
  
@@ -444,7 +489,7 @@
      wait_inputs_done();
      check_counters();
      core_reset(4);
-@@ -1535,17 +1788,20 @@
+@@ -1535,17 +1803,20 @@
      wait_inputs_done();
      check_counters();
  
@@ -469,7 +514,7 @@
      held_starts(1'b1, 5);
      held_starts(1'b0, 5);
      held_starts(1'b1, 63);
-@@ -1554,6 +1810,21 @@
+@@ -1554,6 +1825,21 @@
      held_starts(1'b0, 1, 2);
      core_reset(4);
      check_counters();
@@ -491,7 +536,7 @@
    endtask
  
    // Configuration written between frames, in mid-frame and during a trace-back
-@@ -1836,6 +2107,17 @@
+@@ -1836,6 +2122,17 @@
      check_all_registers();
    endtask
  
@@ -509,7 +554,7 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -1845,6 +2127,7 @@
+@@ -1845,6 +2142,7 @@
        "resync": test_resync();
        "config": test_config();
        "registers": test_registers();

@@ -150,13 +150,13 @@ fails = "bench:run/test=workload"
 # Faults of release 2.1's repairs, written against the patched copy
 
 [[fault]]
-name = "rel21_valid_without_raw_reset"
-build = "sh -c 'patch -s -p1 -d build/rel21 < tests/faults/rel21_valid_without_raw_reset.patch'"
+name = "rel21_valid_ungated"
+build = "sh -c 'patch -s -p1 -d build/rel21 < tests/faults/rel21_valid_ungated.patch'"
 fails = "bench:run/test=resets"
 
 [[fault]]
-name = "rel21_sent_without_gate"
-build = "sh -c 'patch -s -p1 -d build/rel21 < tests/faults/rel21_sent_without_gate.patch'"
+name = "rel21_event_outlasts_reset"
+build = "sh -c 'patch -s -p1 -d build/rel21 < tests/faults/rel21_event_outlasts_reset.patch'"
 fails = "bench:run/test=resets"
 
 [[fault]]
