@@ -477,8 +477,12 @@ rel21-synth: $(REL21_RESULTS)/1_synth.v
 
 # Release 2.1 ECO on revision 2's final database
 # The same steps as revision 2's: the cones that differ between revision 2's and release
-# 2.1's netlists, the patch with every start cell locked, the route of the touched nets, two
-# repair rounds and the finishing stage. New cells and nets carry the prefix rel21.
+# 2.1's netlists, the patch with every start cell locked, the route of the touched nets, the
+# repair rounds and the finishing stage. New cells and nets carry the prefix rel21. There are
+# three rounds, each given its number: from the second, an edge buffer of an earlier round
+# whose net is still slow gets a second buffer halfway to its slow pins, and the third adds no
+# clock buffer, so that every clock net that the last FF session reads hold through has an
+# extracted wire.
 REL21_STAGE_ENV := $(STAGE_ENV) FLOW_BUILD=$(abspath $(REL21_FLOW)) \
   RESULTS=$(abspath $(REL21_RESULTS)) NETLIST=$(abspath $(REL21_RESULTS))/1_synth.v \
   ECO_PREFIX=rel21
@@ -518,9 +522,9 @@ $(REL21_RESULTS)/7_2_patched.odb: $(BUILD)/stamps/rel21_patch
 
 define rel21_round
 	$(call rel21_stage,extract,EXTRACT_DB=$(1) EXTRACT_SPEF=$(basename $(1)).spef,_$(2))
-	$(call rel21_stage,rev2_repair,ECO_CORNER=SS ECO_INPUT=$(1) ECO_SPEF=$(basename $(1)).spef \
+	$(call rel21_stage,rev2_repair,$(4) ECO_CORNER=SS ECO_INPUT=$(1) ECO_SPEF=$(basename $(1)).spef \
 	  ECO_OUTPUT=7_$(2)_ss.odb ECO_NETS=$(2)_ss.nets ECO_REPORT=$(2)_ss.rpt,_$(2)_ss)
-	$(call rel21_stage,rev2_repair,ECO_CORNER=FF ECO_INPUT=7_$(2)_ss.odb \
+	$(call rel21_stage,rev2_repair,$(4) ECO_CORNER=FF ECO_INPUT=7_$(2)_ss.odb \
 	  ECO_SPEF=$(basename $(1)).spef ECO_NETS_IN=$(2)_ss.nets ECO_NETS=$(2).nets \
 	  ECO_OUTPUT=7_$(2)_edit.odb ECO_DEF=7_$(2)_edit.def ECO_REPORT=$(2)_ff.rpt,_$(2)_ff)
 	@if [ -s $(REL21_RESULTS)/$(2).nets ]; then \
@@ -542,13 +546,19 @@ $(BUILD)/stamps/rel21_repair_1: $(REL21_RESULTS)/7_2_patched.odb FORCE
 	$(call stamp,$(REV2_REPAIR_TCL) $<)
 
 $(REL21_RESULTS)/7_3_repair_1.odb: $(BUILD)/stamps/rel21_repair_1
-	$(call rel21_round,7_2_patched.odb,repair_1,7_3_repair_1.odb)
+	$(call rel21_round,7_2_patched.odb,repair_1,7_3_repair_1.odb,ECO_ROUND=1)
 
 $(BUILD)/stamps/rel21_repair_2: $(REL21_RESULTS)/7_3_repair_1.odb FORCE
 	$(call stamp,$(REV2_REPAIR_TCL) $<)
 
-$(REL21_RESULTS)/5_5_eco.odb: $(BUILD)/stamps/rel21_repair_2
-	$(call rel21_round,7_3_repair_1.odb,repair_2,5_5_eco.odb)
+$(REL21_RESULTS)/7_4_repair_2.odb: $(BUILD)/stamps/rel21_repair_2
+	$(call rel21_round,7_3_repair_1.odb,repair_2,7_4_repair_2.odb,ECO_ROUND=2)
+
+$(BUILD)/stamps/rel21_repair_3: $(REL21_RESULTS)/7_4_repair_2.odb FORCE
+	$(call stamp,$(REV2_REPAIR_TCL) $<)
+
+$(REL21_RESULTS)/5_5_eco.odb: $(BUILD)/stamps/rel21_repair_3
+	$(call rel21_round,7_4_repair_2.odb,repair_3,5_5_eco.odb,ECO_ROUND=3 ECO_LAST_ROUND=1)
 
 $(BUILD)/stamps/rel21_finish: $(REL21_RESULTS)/5_5_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/net_names.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)

@@ -21,6 +21,10 @@ if { $corner ni {SS FF} } {
 # Inserted buffers take this prefix, so that a later ECO on the result names its own apart
 set ::name_prefix [expr { [info exists ::env(ECO_PREFIX)] ? "$::env(ECO_PREFIX)_eco" : "eco" }]
 
+# The round's number (1 unless ECO_ROUND gives it) and whether it is the last (ECO_LAST_ROUND)
+set eco_round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1 }]
+set last_round [expr { [info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND) }]
+
 source $::env(FLOW_DIR)/corner.tcl
 read_corner $corner
 
@@ -315,6 +319,15 @@ if { $corner == "SS" } {
         [llength $sinks] $name]
       continue
     }
+    # The last round adds no clock buffer. The FF session after it would read hold through the
+    # new clock net with no extracted wire: in run 024 a buffer added in the last round moved six
+    # registers' clock later, the FF session saw +5.4 ps of hold, and the routed block missed
+    # hold by 7.6 ps on two of their scan inputs.
+    if { $last_round } {
+      puts $stream [format "last round: %d slow pins of %s left, %s at its largest size" \
+        [llength $sinks] $name [$driver getName]]
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set pins {}
@@ -448,6 +461,7 @@ utl::teeStringBegin
 report_check_types -max_slew -violators -digits 1
 set log [utl::teeStringEnd]
 set slow_nets [dict create]
+set slow_pins [dict create]
 foreach {line name slew} [regexp -all -line -inline \
   {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $log] {
   if { [regexp {^(.*)/([^/]+)$} $name -> inst_name term_name] } {
@@ -465,12 +479,44 @@ foreach {line name slew} [regexp -all -line -inline \
   if { ![dict exists $slow_nets [$net getName]] } {
     dict set slow_nets [$net getName] [list $net $name $slew]
   }
+  if { [info exists inst_name] && [[$inst findITerm $term_name] isInputSignal] } {
+    dict lappend slow_pins [$net getName] [$inst findITerm $term_name]
+  }
+  unset -nocomplain inst_name
 }
 set edge_changes {}
 set index 0
 dict for {net_name row} $slow_nets {
   lassign $row net pin slew
   set driver [$net getFirstOutput]
+  # An edge buffer that an earlier round of this ECO added and whose net is still slow is bound
+  # by its wire, which a larger buffer does not mend: in run 024 one drove 177 um of scan wire
+  # to a single far pin, went from BUFx5 to BUFx8 in the last round at 373 ps, and read 385 ps
+  # at sign-off. Its slow pins get a buffer of their own halfway along the wire.
+  if { $eco_round > 1 && $driver != "NULL" && [dict exists $slow_pins $net_name] \
+    && [string match ${::name_prefix}_edge_buffer_* [[$driver getInst] getName]] } {
+    set far [dict get $slow_pins $net_name]
+    lassign [$driver getAvgXY] ok dx dy
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] ok x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr { ($dx + $sum_x / [llength $far]) / 2 }]
+    set y [expr { ($dy + $sum_y / [llength $far]) / 2 }]
+    incr index
+    set buffer ${::name_prefix}_edge_buffer_${corner}_$index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name \
+      -load_pins [lmap iterm $far { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer \
+      -net_name ${::name_prefix}_edge_net_${corner}_$index
+    lappend edge_changes [format \
+      "%-28s BUFx4_ASAP7_75t_L halfway to %d slow pins of %s, driven by edge buffer %s  (%s at %.1f ps)" \
+      $buffer [llength $far] $net_name [[$driver getInst] getName] $pin $slew]
+    continue
+  }
   set to ""
   if { $driver != "NULL" && ![[[$driver getInst] getMaster] isBlock] \
     && ![[$driver getInst] isDoNotTouch] } {
