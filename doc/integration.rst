@@ -590,10 +590,34 @@ Release 2.1 repairs two faults of release 2.0 as a second ECO, on release
   follow the rule of the Stixel engine specification, section Framing and
   resynchronization.
 
-Release 2.1 has no layout to hand over yet. Its ECO in run 024 missed setup
-on the path from ``rst_n`` to ``res_tvalid`` by 116.0 ps at SS, so no views
-of it were written, and release 2.0's views and pins above stand for the
-chip. Its guard bands follow once a layout meets timing.
+Nothing else changes at the ports: the port list, pins, clocks and their
+means, budgets and abstract are release 2.0's. The ECO added 16 flops on one
+clock leaf and moved four of that leaf's flops to a new clock buffer, none
+of them a port register.
+
+Release 2.1's views are written from its routed database by ``make
+rel21-views`` (run 025), and ``make rel21-view-timing`` compares them with
+the routed block as above. Inputs agree within 0.6 ps. ``res_tvalid`` now
+leaves through an AND of two flops, the trace-back's output register and the
+core's reset copy behind its buffer tree. A view's one delay table for the
+arc comes from the late analysis, which follows the later of the two, so
+hold through the view is optimistic by the difference. The block's own hold slack on ``res_tvalid`` under the
+plain constraints is +762.9 ps at SS, +555.3 ps at TT and +433.5 ps at FF.
+The chip must add the guard bands below when it times release 2.1 through
+its views, measured the same way and rounded up to 0.5 ps:
+
+===================  ======  ========  =======  =======
+Output, release 2.1  Check   SS        TT       FF
+===================  ======  ========  =======  =======
+``res_tvalid``       setup   7.5 ps    9.5 ps   11.0 ps
+``res_tvalid``       hold    164.5 ps  99.0 ps  66.5 ps
+``res_tdata[16]``    setup   7.0 ps    7.5 ps   9.0 ps
+``res_tlast``        setup   4.0 ps    4.0 ps   4.5 ps
+``disp_tready``      setup   1.5 ps    1.5 ps   1.5 ps
+``axil_rvalid``      hold    2.5 ps    none     none
+``axil_bvalid``      setup   1.5 ps    none     none
+``axil_bvalid``      hold    2.0 ps    none     none
+===================  ======  ========  =======  =======
 
 Open items
 ----------
