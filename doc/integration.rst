@@ -599,9 +599,11 @@ Release 2.1's views are written from its routed database by ``make
 rel21-views`` (run 025), and ``make rel21-view-timing`` compares them with
 the routed block as above. Inputs agree within 0.6 ps. ``res_tvalid`` now
 leaves through an AND of two flops, the trace-back's output register and the
-core's reset copy behind its buffer tree. A view's one delay table for the
-arc comes from the late analysis, which follows the later of the two, so
-hold through the view is optimistic by the difference. The block's own hold slack on ``res_tvalid`` under the
+core's reset copy behind its buffer tree. Its arc from ``clk`` in both views,
+the early one too (867.3 ps rising at SS, against 902.4 ps in the nominal
+view), follows the reset copy's path, the later of the two, so hold through
+the views is optimistic by the difference. Why the view writer takes that
+path for the early view was not traced. The block's own hold slack on ``res_tvalid`` under the
 plain constraints is +762.9 ps at SS, +555.3 ps at TT and +433.5 ps at FF.
 The chip must add the guard bands below when it times release 2.1 through
 its views, measured the same way and rounded up to 0.5 ps:
