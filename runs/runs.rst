@@ -432,3 +432,13 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0 (router)
      - 7,212
      - 51,588
+   * - :doc:`025_release_2_1_reset_copy`
+     - 4bfb327 (sign-off configuration 4dce933)
+     - release 2.1's ECO with ``res_tvalid`` gated by the reset copy, to GDS; sign-off PASS (30 checks)
+     - +17.3
+     - 0.0
+     - +5.6 (FF)
+     - not run
+     - 0
+     - 7,211
+     - 51,588

@@ -10,7 +10,7 @@ is one flat ASAP7 block of about 51,000 cells and 14 SRAM macros at 891 MHz,
 taken from SystemVerilog through OpenROAD-flow-scripts synthesis and our own
 OpenROAD stages.
 
-![Routed block of revision 2, run 022](runs/layout.png)
+![Routed block of release 2.1, run 025](runs/layout.png)
 
 There are two releases. Release 1.0 (commit 2e93c98, release notes
 "Release 1.0") is revision 1, built by run 018. Release 2.0 (commit 1299ac1,
@@ -20,21 +20,25 @@ reads `0x53545802` from `ID`. It is made as a functional ECO on release 1.0's
 routed database, with the frozen RTL, bench and flow left as they are and the
 change held as patches in `eco/` that the make applies to a copy.
 
-Release 2.1 is in work and not released. It repairs two faults of release
-2.0 by a second ECO, on release 2.0's routed database: `res_tvalid` is gated
-by `rst_n` and the core's reset copy like the ready outputs, and of two held
-starts after a mismatch or reset the first decision goes by the columns that
-each link has passed, so that a stray start costs its own frame and at most
-the next. Its RTL, bench, model and proofs are in `eco/rel21_*.patch`, and
-its function checks pass. Its layout does not: in run 024 the ECO missed
-setup on the new path from `rst_n` to `res_tvalid` by 116.0 ps at SS (see
-Release 2.1 below), so release 2.0 stays the layout to hand over. The
-specification and interface describe release 2.1.
+Release 2.1 is not yet released. It repairs two faults of release 2.0 by a
+second ECO, on release 2.0's routed database: `res_tvalid` is gated at the
+port by the core's reset copy, so that it is low from the second cycle of a
+core reset, and of two held starts after a mismatch or reset the first
+decision goes by the columns that each link has passed, so that a stray
+start costs its own frame and at most the next. Its RTL, bench, model and
+proofs are in `eco/rel21_*.patch`. Run 025's ECO meets timing at both corners, and
+`signoff run signoff/stixel_rel21.toml --record` gave **SIGNOFF PASS** on its
+layout with 30 checks (870234e holds its figures). It is not yet released:
+the closing `make signoff` from an empty build folder (run 026) had not
+ended when this was written, and the project's own comparison of the
+finishing stage's timing with sign-off's misses its 5 ps by 1.3 ps (see Open
+items). The specification and
+interface describe release 2.1.
 
 Main builds release 1.0 again: its flow stages and their make rules have
-their 2e93c98 content, and runs 022, 023 and 024 rebuilt run 018's final
-database from an empty build folder, byte for byte (`6_final.odb` MD5
-6165c6fd...), and release 2.0's from it (MD5 bcd5c3f2...). In run 022,
+their 2e93c98 content, and runs 022, 023, 024 and 026 rebuilt run 018's
+final database from an empty build folder, byte for byte (`6_final.odb` MD5
+6165c6fd...), and runs 022 to 025 release 2.0's from it (MD5 bcd5c3f2...). In run 022,
 `signoff run signoff/stixel.toml` gave **SIGNOFF PASS** on release 1.0 with 30
 checks, and `signoff run signoff/stixel_rev2.toml` gave **SIGNOFF PASS** on
 revision 2 with 30 checks (its `[frozen]` check, goals and 18 faults among
@@ -55,33 +59,35 @@ whose final database runs 022, 023 and 024 rebuilt byte for byte. Release
 2.0's come from run 022 (release 1.0 rebuilt by `make gds` on ba1a71e, then
 `make signoff` on 17d1843, sign-off record 5fed0f3). Each is sign-off's
 figure, or the named script's on that run's final database. Release 2.1's
-figures, which are not a release's, follow the table.
+come from run 025 (its ECO on 4bfb327 in run 024's build folder, with
+release 2.0 rebuilt under the changed repair stage, and its sign-off record
+870234e); release 2.1 is not yet released.
 
-| Target | Limit | Release 1.0 (run 018) | Release 2.0 (run 022) | Status |
-| --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +30.7 ps on the gating check from `reg_phase` to the register clock gate (review item R4); +72.9 ps at TT, +83.5 ps at FF | +27.1 ps on the same check; +72.9 ps at TT, +83.5 ps at FF | met |
-| Hold at SS, TT and FF, both modes | >= 0 | +15.8, +10.7, +4.7 ps | +12.4, +10.5, +5.5 ps | met |
-| Port registers near the mean clock arrival | 56.1 ps | 42.2 ps at SS, 0 of 403 over | 42.2 ps at SS, 0 of 410 over (the 7 new result flops are port registers) | met |
-| Clock slew at TT | 60 ps | 55.8 ps, 0 of 6,632 pins over | 55.8 ps, 0 of 6,646 pins over | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | worst slew 0.298 ns at SS, every input buffered | worst slew 0.298 ns at SS, every input buffered | met |
-| Final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | every register matches | 6,746 of 6,821 next states proved against the RTL, the other 75 on 64 random runs of 20,000 cycles | the same 6,746 of 6,821 against the RTL; 6,643 of 6,643 next states proved against revision 2's synthesized netlist | met |
-| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,970 at synthesis, 51,279 routed | 44,058 at synthesis, 51,348 routed | met |
-| Outline, frozen at RTL freeze | die area 68,380 to 68,400 um2; 1.25:1 at 53% starting utilization | 68,390 um2; 287.5 x 230.0 um core, 1.2498:1, 53.04% (`check_floorplan.tcl`) | the same outline (`frozen` outline, pins, ports and pin order unchanged) | met |
-| Column period, frame, trace-back step (bench figures) | 160, 80,000, 4 cycles | 146, 71,177, 2 | 146, 71,177, 2 | met |
-| SLVT share of cells | at most 25% | 11.87% (`make check-final`) | 11.88% (`make rev2-check-final`) | met |
-| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 | passes 10 of 10; chains of 415 to 416 flops | met |
-| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes | `make rev2-check-scan` passes | met |
-| No unknown control output after reset | four-state simulation | `make check-xprop` passes | `make rev2-check-xprop` passes | met |
-| Static IR drop, func | 2.5% per rail | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.964% VDD, 0.998% VSS at 72.7 mW | met |
-| Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS at 35.1 mW (`make shift-ir`, own script) | 0.329% VDD, 0.341% VSS (`make rev2-shift-ir`) | met |
-| Coverage and mutants | 90% lines and branches | 100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20, the three survivors proved to change no port (`make prove-mutants`) | 100% lines, 99.6% branches; mutants 29 of 30 and 19 of 20, the two survivors proved again to change no port (`make rev2-prove-mutants`) | met |
-| Faults planted back | each caught by its run | the 13 review faults | 18 of 18: the 13 review faults with the `eco/` patches over them, and 5 faults of the change | met |
-| Stage figures against sign-off | (stage reports) | within 0.5 ps (`make stage-signoff`) | within 4.0 ps (`make rev2-stage-signoff`) | met |
-| Frozen layout and the ECO's own bounds | `[frozen]` and goals of `signoff/stixel_rev2.toml` | (not an ECO) | `frozen` passes 7 of 7; goals 10 of 10 (90 cells added, 21 removed, 1 resized, 1 moved, 238 nets rerouted) | met |
-| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 75.5% of nets, 150 of 200 endpoints; best of all attempts 75.5% and 153 of 200 (run 011) | not measured again: the ECO keeps release 1.0's route, and the fit is the flow's | missed |
-| Stage setup margins | 15%, 8%, 5%, 3% of the period, each held by its stage and covering the next stage's loss | stages end at +17.5, +1.4, +45.2, +20.8 ps against 168, 90, 56, 34 ps; losses +16.1, -43.8, +24.4, -9.9 ps, all covered (`make margins` fails; run 024 gave the same figures) | the same stages | missed |
-| Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations; DRC passes on 144 of 720 windows; LVS passes | 0 routing violations; DRC passes; LVS passes | met |
-| Power at TT, full-rate workload | (estimate) | 72.70 mW, clock 3.54 mW | 72.71 mW, clock 3.54 mW | estimate |
+| Target | Limit | Release 1.0 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 025) | Status |
+| --- | --- | --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +30.7 ps on the gating check from `reg_phase` to the register clock gate (review item R4); +72.9 ps at TT, +83.5 ps at FF | +27.1 ps on the same check; +72.9 ps at TT, +83.5 ps at FF | +23.6 ps on `disp_tuser[0]` into `u_reader.beat_user[0]`; +70.6 ps at TT, +81.7 ps at FF | met |
+| Hold at SS, TT and FF, both modes | >= 0 | +15.8, +10.7, +4.7 ps | +12.4, +10.5, +5.5 ps | +15.9, +10.5, +5.7 ps | met |
+| Port registers near the mean clock arrival | 56.1 ps | 42.2 ps at SS, 0 of 403 over | 42.2 ps at SS, 0 of 410 over (the 7 new result flops are port registers) | 42.0 ps at SS | met |
+| Clock slew at TT | 60 ps | 55.8 ps, 0 of 6,632 pins over | 55.8 ps, 0 of 6,646 pins over | 55.8 ps | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | worst slew 0.298 ns at SS, every input buffered | worst slew 0.298 ns at SS, every input buffered | `electrical` passes, 13 of 13 items | met |
+| Final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | every register matches | 6,746 of 6,821 next states proved against the RTL, the other 75 on 64 random runs of 20,000 cycles | the same 6,746 of 6,821 against the RTL; 6,643 of 6,643 next states proved against revision 2's synthesized netlist | `rtl` passes 7 of 7 items against the RTL; `equiv` 6 of 6 against release 2.1's synthesized netlist | met |
+| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,970 at synthesis, 51,279 routed | 44,058 at synthesis, 51,348 routed | 43,792 at synthesis, 51,588 routed | met |
+| Outline, frozen at RTL freeze | die area 68,380 to 68,400 um2; 1.25:1 at 53% starting utilization | 68,390 um2; 287.5 x 230.0 um core, 1.2498:1, 53.04% (`check_floorplan.tcl`) | the same outline (`frozen` outline, pins, ports and pin order unchanged) | the same outline (`frozen` passes 7 of 7) | met |
+| Column period, frame, trace-back step (bench figures) | 160, 80,000, 4 cycles | 146, 71,177, 2 | 146, 71,177, 2 | 146, 71,177, 2 | met |
+| SLVT share of cells | at most 25% | 11.87% (`make check-final`) | 11.88% (`make rev2-check-final`) | 11.94% (`make rel21-check-final`) | met |
+| Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 | passes 10 of 10; chains of 415 to 416 flops | passes 10 of 10; chains of 416 to 417 flops | met |
+| Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes | `make rev2-check-scan` passes | `make rel21-check-scan` passes | met |
+| No unknown control output after reset | four-state simulation | `make check-xprop` passes | `make rev2-check-xprop` passes | `make rel21-check-xprop` passes | met |
+| Static IR drop, func | 2.5% per rail | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.998% on the worst rail at 72.75 mW | met |
+| Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS at 35.1 mW (`make shift-ir`, own script) | 0.329% VDD, 0.341% VSS (`make rev2-shift-ir`) | 0.329% VDD, 0.341% VSS (`make rel21-shift-ir`) | met |
+| Coverage and mutants | 90% lines and branches | 100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20, the three survivors proved to change no port (`make prove-mutants`) | 100% lines, 99.6% branches; mutants 29 of 30 and 19 of 20, the two survivors proved again to change no port (`make rev2-prove-mutants`) | 100% lines, 99.6% branches; mutants 29 of 30 and 19 of 20, release 2.0's two survivors, proved again to change no port (`make rel21-prove-mutants`) | met |
+| Faults planted back | each caught by its run | the 13 review faults | 18 of 18: the 13 review faults with the `eco/` patches over them, and 5 faults of the change | 24 of 24: the review faults with the `eco/` patches over them, and the faults of both changes | met |
+| Stage figures against sign-off | within 5 ps (stage reports) | within 0.5 ps (`make stage-signoff`) | within 4.0 ps (`make rev2-stage-signoff`) | **SS setup 6.3 ps and SS hold 5.9 ps apart** (`make rel21-stage-signoff` fails; the port budgets' reference register differs) | met in 1.0 and 2.0; missed in 2.1 |
+| Frozen layout and the ECO's own bounds | `[frozen]` and goals of `signoff/stixel_rev2.toml` | (not an ECO) | `frozen` passes 7 of 7; goals 10 of 10 (90 cells added, 21 removed, 1 resized, 1 moved, 238 nets rerouted) | `frozen` passes 7 of 7; goals 10 of 10 (293 cells added, 53 removed, 2 resized, 1 moved, 807 nets rerouted) | met |
+| Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 75.5% of nets, 150 of 200 endpoints; best of all attempts 75.5% and 153 of 200 (run 011) | not measured again: the ECO keeps release 1.0's route, and the fit is the flow's | not measured again | missed |
+| Stage setup margins | 15%, 8%, 5%, 3% of the period, each held by its stage and covering the next stage's loss | stages end at +17.5, +1.4, +45.2, +20.8 ps against 168, 90, 56, 34 ps; losses +16.1, -43.8, +24.4, -9.9 ps, all covered (`make margins` fails; run 024 gave the same figures) | the same stages | the same stages | missed |
+| Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations; DRC passes on 144 of 720 windows; LVS passes | 0 routing violations; DRC passes; LVS passes | 0 routing violations; DRC passes; LVS passes | met |
+| Power at TT, full-rate workload | (estimate) | 72.70 mW, clock 3.54 mW | 72.71 mW, clock 3.54 mW | 72.75 mW, clock 3.55 mW | estimate |
 
 ## Revision 2 ECO
 
@@ -105,82 +111,87 @@ their connections and 73 kept them but were routed again
 stitching, the repair rounds and what a metal-only version would have
 needed.
 
-## Release 2.1 (run 024)
+## Release 2.1 (run 025)
 
-Run 024 is `make signoff` from an empty build folder, on c49abcf (started on
-b7534ab, which differs only in `eco/rel21_formal.patch`). The layout figures
-below are its own. The function checks, model tests, stray sweep and proofs
-ran on the same sources in a build folder of their own, beside it.
+Run 025 is release 2.1's ECO on 4bfb327, in run 024's build folder, after
+make had rebuilt release 2.0 under the changed repair stage (its final
+database again `bcd5c3f2...`). Its sign-off configuration's `[frozen]` list
+and goals (4dce933) come from this run's first frozen check.
 
 | Check | Result |
 | --- | --- |
-| Function on the patched copy (`make rel21-function`) | bench 11 of 11 runs (146 / 71,177 / 2 cycles), coverage and mutants pass; survivors 12 and 95, as in release 2.0 |
+| Function on the patched copy (`make rel21-function`) | bench 11 of 11 runs (146 / 71,177 / 2 cycles), coverage and mutants pass; survivors 12 and 94, release 2.0's two |
 | New tests against release 2.0's RTL | the release 2.1 bench fails its resets, framing and resync runs there, and passes on release 2.1's |
-| Stray starts of both kinds, every `d` from 0 to 63, numbered one up and at random (`make rel21-strays`) | passes |
+| Faults of the two repairs, planted by hand | `rel21_valid_ungated` and `rel21_event_outlasts_reset` each fail `+test=resets` |
+| Stray starts of both kinds, every `d` from 0 to 63, numbered one up and at random (`make rel21-strays`) | passes (425 s) |
 | Model tests (`make rel21-test-model`) | 109 passed |
 | Mutant proofs (`make rel21-prove-mutants`) | PROVE PASS |
-| ECO | 26 endpoints, 274 cone gates, 16 new flops; 290 cells added, 63 removed; chains of 416 or 417 flops; 800 nets routed with no violation left |
-| Setup at SS, `rst_n` to `res_tvalid` | -116.0 ps after two repair rounds (the stage's extracted figure), against a budget of 188 ps inside the block: **missed** |
-| Final timing (finishing stage, extracted, one corner a session) | setup -116.0 ps at SS and -29.8 ps at FF, both on `res_tvalid`, every other endpoint met (next worst +30.2 ps at SS); hold +16.6 ps at SS, and -7.6 and -4.1 ps at FF on two scan paths into vote-lane flops that the second round's routing left |
-| Cells | 51,588, 7,212 um2, SLVT 12.0% of cells |
-
-The record of run 024 gives the path, its cause and the change that the
-patch stage needs. Release 2.1's `[frozen]` except list and goals in
-`signoff/stixel_rel21.toml` are still unset, since they are taken from the
-first ECO that meets timing.
+| ECO | 21 endpoints, 254 cone gates, 16 new flops; 293 cells added, 53 removed, 2 resized, 1 moved, 807 nets rerouted; chains of 416 or 417 flops; no router violation left in any of its four routes |
+| Final timing (finishing stage, extracted, one corner a session) | setup +17.3 ps at SS and +81.6 ps at FF; hold +10.0 ps at SS and +5.6 ps at FF; `res_tvalid` +59.8 ps at SS |
+| Cells | 51,588, 7,211 um2, SLVT 11.94% (`make rel21-check-final`, floorplan checks 10 of 10) |
+| Scan flush, four-state simulation (`make rel21-check-scan`, `rel21-check-xprop`) | pass |
+| Shift-mode IR drop (`make rel21-shift-ir`) | 0.329% VDD, 0.341% VSS |
+| Hand-off views (`make rel21-views`, `rel21-view-timing`) | written and checked; guard bands in the integration notes, among them 164.5 ps of hold at SS on `res_tvalid` |
+| Sign-off (`signoff run signoff/stixel_rel21.toml --record`) | **SIGNOFF PASS**, 30 checks (`frozen` 7 of 7, goals 10 of 10, faults 24 of 24, DRC, LVS, equivalence); setup +23.6 / +70.6 / +81.7 ps and hold +15.9 / +10.5 / +5.7 ps at SS / TT / FF; figures recorded in 870234e |
+| Stage figures against sign-off (`make rel21-stage-signoff`) | **fails**: SS setup +17.3 against +23.6 ps and SS hold +10.0 against +15.9 ps, over the 5 ps allowed |
 
 ## Open items
 
-Release 2.1 (run 024):
+Release 2.1 (run 025):
 
-- The ECO misses setup on the path from `rst_n` to `res_tvalid` by 116.0 ps
-  at SS and 29.8 ps at FF, and its final extraction shows two hold misses at
-  FF (-7.6 and -4.1 ps, scan paths into vote-lane flops) that its repair
-  rounds did not see. Release 2.1 therefore has no layout to hand over and no
-  views. The patch stage puts the port's whole cone at the port buffer, 60 um
-  from the pin, including a NAND and a buffer that synthesis shares with the
-  reader's logic far away, and the router takes `rst_n`'s 138 um wire to the
-  gates mostly on M2 and M3. The run 024 record gives the path, probes of
-  possible changes, and what the patch stage needs (twins of the shared
-  cells for the far loads, a driven `rst_n` wire on the upper layers, and
-  the port's buffer at its pin); none of it was made or run.
-- Sign-off of run 024's layout found three more faults of the ECO: the
-  repair named its new `disp_tuser[0]` port buffer with the brackets, so
-  `parasitics`, `power` and `ir` could not match it (the name is mended in
-  the repair stage, not yet run); a new flop's scan input sees a 385 ps edge
-  at SS against 320; and a clock buffer of the second round moved six
-  vote-lane flops after its FF session had read hold, which left the two FF
-  hold misses. Sign-off gave SIGNOFF FAIL with 23 checks passed (among
-  them equivalence, LVS, DRC, routing, gate simulation, bench, coverage,
-  mutants and 24 of 24 faults) and `frozen`, `power`, `ir`, `parasitics`,
-  `slack`, `electrical` and `record` failed.
-- `signoff/stixel_rel21.toml` has no `[frozen]` except list and no goals yet,
-  and `runs/signoff.csv` no rows for it, so its sign-off would fail
-  `frozen`, `goals` and `record` even on a layout that meets timing.
-- `make signoff` fails while this stands, besides `rc_fit` and `margins`.
-  No `make signoff` has passed release 2.1.
-- CI now runs release 2.1's function checks, model tests, synthesis and
-  early check in place of revision 2's. A rehearsal of `.ci/run` on a fresh
-  clone of c49abcf with an empty HOME passed in 2,026 s, run at the lowest
-  priority beside run 024's ECO stages on this slower machine. No rehearsal
-  ran alone here, so whether CI meets the 20-minute aim is not known.
+- No `make signoff` from an empty build folder has passed release 2.1 yet.
+  Run 026 is that run: started on 3ede537 and moved in its worktree to
+  870234e (which adds only release 2.1's rows in `runs/signoff.csv`) before
+  its release 2.0 ECO, it rebuilt release 1.0's final database byte for byte
+  and was running the two ECOs when this was written. `make signoff` fails
+  in any case while `rc_fit`, `margins` and the stage comparison below stand.
+- `make rel21-stage-signoff` fails: the finishing stage's SS setup (+17.3
+  ps) and SS hold (+10.0 ps) lie 6.3 and 5.9 ps below sign-off's, against the
+  5 ps allowed. Both worst paths start at ports, and the two count the port
+  budgets from different registers: the constraints take the register whose
+  clock arrival lies at the mean, and on the two extractions that is
+  `u_pointer_store.staging[431]` (stage) or
+  `u_recursion.lanes[0].lane_unit.leaf[482]` (sign-off), whose early and late
+  midpoints are 0.6 ps apart but whose spreads differ by 12 ps (run 025
+  record). The flow was not changed for it.
+- In the first cycle with `rst_n` low, `res_tvalid` follows the trace-back,
+  so a word can still leave at the edge that ends that cycle and counts as
+  sent. If it is a frame's last, the consumer has the whole frame, but the
+  frame is counted only if `reg_phase` is high in the next cycle, since the
+  core reset cuts its event to that cycle (a mismatch found in the first
+  reset cycle is counted by the same rule). This is the design's choice
+  over gating `res_tvalid` with the `rst_n` pin as well, which run 024 could
+  not time (-116.0 ps at SS on the path across the block); the interface and
+  the design review (G7) give it. Routing `rst_n`'s wire on the upper layers
+  was not tried.
+- Through the hand-off views, `res_tvalid`'s hold is optimistic by 164.5 ps
+  at SS, 99.0 ps at TT and 66.5 ps at FF, because both views' arcs follow the
+  reset copy's path and not the faster one through the trace-back's register.
+  The integration notes give these as guard bands; why the view writer takes
+  that path for the early view was not traced.
+- The 16 new flops go into the shortest chains, so two of them sit about
+  177 um from their chain neighbours, and the 16 hang on one clock leaf.
+  The repair rounds mend the first with edge buffers and halfway buffers,
+  and the second by sizing that leaf's buffer and splitting off four
+  vote-lane flops. The chains stay within one flop of each other (416 or
+  417 flops).
 - The first decision between held starts goes by column counts; later ones
   keep release 2.0's number order, which is a guess with frames not numbered
   one up, and the counts cover links up to 1,024 columns apart. The
   specification states both limits. The model's tests with several
   decisions and random numbering check the rule as written, not a best
   outcome.
-- The trace-back's data and skid registers load on the ungated handshake,
-  because their clock gates' enables are fixed in the layout. A word taken
-  while `result_enable` is low never leaves, since the core reset follows
-  within a cycle. The bench's reset cases show it; no proof covers it.
 - The cone finder compares the netlists by random simulation, which can miss
   a rare condition; an endpoint that reads a register only the new netlist
-  has is now taken as changed. Sign-off's equivalence check of the final
-  netlist is what proves a patch, and it has not run on release 2.1.
+  has is taken as changed. Sign-off's equivalence check of the final netlist
+  against release 2.1's synthesized netlist passed in run 025.
+- A rehearsal of `.ci/run` on a fresh clone of 05b9e1b with an empty HOME
+  passed in about 66 minutes, at the lowest priority beside run 025's
+  sign-off and run 026's detailed route. No rehearsal ran alone on this
+  machine, so whether CI meets the 20-minute aim is not known.
 - The comment on `rst_n` in `constraints/stixel.sdc` names only the ready
   outputs as gated by the pin. The SDC is an input of release 1.0's frozen
-  flow, so it was left as it is.
+  flow, so it was left as it is; it is true of release 2.1.
 
 Revision 2 (run 022):
 
@@ -336,8 +347,8 @@ It runs the model's own tests on release 1.0's model and on release 2.1's,
 the flow through global placement with the floorplan, scan and SLVT checks,
 `signoff run --early` on the placed database, and release 2.1's synthesis
 with `signoff run --early` on its netlist. A rehearsal of `.ci/run`
-on a fresh clone of c49abcf, with an empty HOME, passed in 2,026 s at the
-lowest priority beside run 024's ECO stages.
+on a fresh clone of 05b9e1b, with an empty HOME, passed in about 66 minutes
+at the lowest priority beside run 025's sign-off and run 026's route.
 
 `make signoff` builds release 1.0 from the checkout to GDS, and then runs two
 lists of steps side by side, each in its own folders. The first runs the
@@ -355,8 +366,9 @@ bench's surviving mutants change no port (`rel21-prove-mutants`). Each step
 runs, and the target fails if any failed, as it does while `rc_fit` and
 `margins` stand.
 In run 024, on a machine slower than before, release 1.0's GDS took 3 h 42
-min from an empty folder (2 h 30 min of it in the route stage), revision 2's
-ECO about 36 minutes and release 2.1's about 54.
+min from an empty folder (2 h 30 min of it in the route stage) and revision
+2's ECO about 36 minutes. Release 2.1's ECO, with its three repair rounds,
+took 78 minutes in run 025.
 
 Release 1.0's and revision 2's own sign-off and scripts stay in the tree as
 callable targets outside `make signoff` and CI: `signoff-full`,
@@ -369,7 +381,7 @@ configurations gave SIGNOFF PASS.
 After a run, `make handoff-tables RUN=NNN` writes `doc/correlation.rst` and
 `doc/margins.rst` from the build folder, and `make runs/layout.png` makes the
 layout picture from release 2.1's finishing-stage image with ImageMagick (the
-picture above is release 2.0's, from run 022).
+picture above is from run 025).
 `make net-detours` measures clock-gate enable nets and high-fanout stages on
 the final database. `make clock-measure` gives, for the tree, global-route
 and final databases at SS and FF, the insertion and skew of each clock, the
