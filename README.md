@@ -116,7 +116,10 @@ needed.
 Run 025 is release 2.1's ECO on 4bfb327, in run 024's build folder, after
 make had rebuilt release 2.0 under the changed repair stage (its final
 database again `bcd5c3f2...`). Its sign-off configuration's `[frozen]` list
-and goals (4dce933) come from this run's first frozen check.
+and goals (4dce933) come from this run's first frozen check. Run 024's
+version of release 2.1, which gated `res_tvalid` with `rst_n` as well, its
+two faults of that gate and its two-round repair stage are at 505d226, where
+`make signoff` runs them as the run 024 record gives.
 
 | Check | Result |
 | --- | --- |
