@@ -146,8 +146,9 @@ Release 2.1 (run 025):
   Run 026 is that run: started on 3ede537 and moved in its worktree to
   870234e (which adds only release 2.1's rows in `runs/signoff.csv`) before
   its release 2.0 ECO, it rebuilt release 1.0's and release 2.0's final
-  databases byte for byte (6165c6fd..., bcd5c3f2...) and was running release
-  2.1's ECO when this was written. `make signoff` fails
+  databases byte for byte (6165c6fd..., bcd5c3f2...) and release 2.1's as
+  run 025's (d2407ca7...), and was running release 2.1's sign-off when this
+  was written. `make signoff` fails
   in any case while `rc_fit`, `margins` and the stage comparison below stand.
 - `make rel21-stage-signoff` fails: the finishing stage's SS setup (+17.3
   ps) and SS hold (+10.0 ps) lie 6.3 and 5.9 ps below sign-off's, against the
