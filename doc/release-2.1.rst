@@ -144,8 +144,10 @@ Two things change at the ports:
 Open
 ----
 
-- No ``make signoff`` from an empty build folder has passed release 2.1;
-  run 026 is that run, and it had not ended when these notes were written.
+- ``make signoff`` from an empty build folder (run 026, on 870234e) rebuilt
+  the three releases byte for byte and gave SIGNOFF PASS on release 2.1 with
+  30 checks, ``record`` among them; its later steps had not ended when these
+  notes were written.
 - ``make rel21-stage-signoff`` fails, as above.
 - The README's open items give the rest: the word that can leave at the end
   of the first reset cycle, the views' ``res_tvalid`` arc, the new flops'

@@ -442,3 +442,13 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0
      - 7,211
      - 51,588
+   * - :doc:`026_release_2_1_from_empty`
+     - 870234e (started on 3ede537; release 1.0 built on 505d226)
+     - make signoff from an empty folder: all three releases rebuilt byte for byte; release 2.1 sign-off PASS (30 checks)
+     - +17.3
+     - 0.0
+     - +5.6 (FF)
+     - not run
+     - 0
+     - 7,211
+     - 51,588

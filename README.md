@@ -28,11 +28,12 @@ decision goes by the columns that each link has passed, so that a stray
 start costs its own frame and at most the next. Its RTL, bench, model and
 proofs are in `eco/rel21_*.patch`. Run 025's ECO meets timing at both corners, and
 `signoff run signoff/stixel_rel21.toml --record` gave **SIGNOFF PASS** on its
-layout with 30 checks (870234e holds its figures). It is not yet released:
-the closing `make signoff` from an empty build folder (run 026) had not
-ended when this was written, and the project's own comparison of the
-finishing stage's timing with sign-off's misses its 5 ps by 1.3 ps (see Open
-items). The specification and
+layout with 30 checks (870234e holds its figures). `make signoff` from an
+empty build folder (run 026, on 870234e) rebuilt all three releases byte
+for byte and gave **SIGNOFF PASS** on release 2.1 with 30 checks, `record`
+among them. It is not yet released: the project's own comparison of the
+finishing stage's timing with sign-off's misses its 5 ps by 1.3 ps, and run
+026's later steps had not ended when the session stopped (see Open items). The specification and
 interface describe release 2.1.
 
 Main builds release 1.0 again: its flow stages and their make rules have
@@ -142,14 +143,18 @@ two faults of that gate and its two-round repair stage are at 505d226, where
 
 Release 2.1 (run 025):
 
-- No `make signoff` from an empty build folder has passed release 2.1 yet.
-  Run 026 is that run: started on 3ede537 and moved in its worktree to
-  870234e (which adds only release 2.1's rows in `runs/signoff.csv`) before
-  its release 2.0 ECO, it rebuilt release 1.0's and release 2.0's final
-  databases byte for byte (6165c6fd..., bcd5c3f2...) and release 2.1's as
-  run 025's (d2407ca7...), and was running release 2.1's sign-off when this
-  was written. `make signoff` fails
-  in any case while `rc_fit`, `margins` and the stage comparison below stand.
+- Run 026, `make signoff` from an empty build folder (started on 3ede537 and
+  moved in its worktree to 870234e, which adds only release 2.1's rows in
+  `runs/signoff.csv`, before its release 2.0 ECO), rebuilt release 1.0's and
+  release 2.0's final databases byte for byte (6165c6fd..., bcd5c3f2...) and
+  release 2.1's as run 025's (d2407ca7...), and its `signoff run
+  signoff/stixel_rel21.toml` gave SIGNOFF PASS with 30 checks (`record` 17
+  of 17; `lock` not applicable in a worktree outside the project's folder).
+  Its steps after the stage comparison (views, scan flush, four-state
+  simulation, final checks, shift-mode IR drop, net changes, model tests,
+  stray sweep, mutant proofs) had not ended when the session stopped; run
+  025 ran each on the same database. `make signoff` fails in any case while
+  `rc_fit`, `margins` and the stage comparison below stand.
 - `make rel21-stage-signoff` fails: the finishing stage's SS setup (+17.3
   ps) and SS hold (+10.0 ps) lie 6.3 and 5.9 ps below sign-off's, against the
   5 ps allowed. Both worst paths start at ports, and the two count the port
