@@ -482,10 +482,11 @@ rel21-synth: $(REL21_RESULTS)/1_synth.v
 # three rounds, each given its number: from the second, an edge buffer of an earlier round
 # whose net is still slow gets a second buffer halfway to its slow pins, and the third adds no
 # clock buffer, so that every clock net that the last FF session reads hold through has an
-# extracted wire.
+# extracted wire. Its extractions give each via the kit's resistance, as sign-off's do.
+REL21_CUTS := flow/cut_resistance.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
 REL21_STAGE_ENV := $(STAGE_ENV) FLOW_BUILD=$(abspath $(REL21_FLOW)) \
   RESULTS=$(abspath $(REL21_RESULTS)) NETLIST=$(abspath $(REL21_RESULTS))/1_synth.v \
-  ECO_PREFIX=rel21
+  ECO_PREFIX=rel21 CUT_RESISTANCE=$(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 define rel21_stage
 	@mkdir -p $(REL21_FLOW)/logs $(REL21_FLOW)/reports $(REL21_RESULTS)
@@ -543,25 +544,25 @@ rel21-route-round:
 	  ECO_OUTPUT=$(ROUND_OUTPUT) ECO_REPORT=$(ROUND)_route.rpt,_$(ROUND))
 
 $(BUILD)/stamps/rel21_repair_1: $(REL21_RESULTS)/7_2_patched.odb FORCE
-	$(call stamp,$(REV2_REPAIR_TCL) $<)
+	$(call stamp,$(REV2_REPAIR_TCL) $(REL21_CUTS) $<)
 
 $(REL21_RESULTS)/7_3_repair_1.odb: $(BUILD)/stamps/rel21_repair_1
 	$(call rel21_round,7_2_patched.odb,repair_1,7_3_repair_1.odb,ECO_ROUND=1)
 
 $(BUILD)/stamps/rel21_repair_2: $(REL21_RESULTS)/7_3_repair_1.odb FORCE
-	$(call stamp,$(REV2_REPAIR_TCL) $<)
+	$(call stamp,$(REV2_REPAIR_TCL) $(REL21_CUTS) $<)
 
 $(REL21_RESULTS)/7_4_repair_2.odb: $(BUILD)/stamps/rel21_repair_2
 	$(call rel21_round,7_3_repair_1.odb,repair_2,7_4_repair_2.odb,ECO_ROUND=2)
 
 $(BUILD)/stamps/rel21_repair_3: $(REL21_RESULTS)/7_4_repair_2.odb FORCE
-	$(call stamp,$(REV2_REPAIR_TCL) $<)
+	$(call stamp,$(REV2_REPAIR_TCL) $(REL21_CUTS) $<)
 
 $(REL21_RESULTS)/5_5_eco.odb: $(BUILD)/stamps/rel21_repair_3
 	$(call rel21_round,7_4_repair_2.odb,repair_3,5_5_eco.odb,ECO_ROUND=3 ECO_LAST_ROUND=1)
 
 $(BUILD)/stamps/rel21_finish: $(REL21_RESULTS)/5_5_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/net_names.tcl $(STAGE_TIMING) $(COMMON_TCL) $<)
+	$(call stamp,flow/finish.tcl flow/net_names.tcl $(REL21_CUTS) $(STAGE_TIMING) $(COMMON_TCL) $<)
 
 $(REL21_RESULTS)/6_final.odb $(REL21_RESULTS)/6_final.gds &: $(BUILD)/stamps/rel21_finish
 	$(call rel21_stage,finish)

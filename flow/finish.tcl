@@ -38,6 +38,10 @@ write_verilog -remove_cells [concat $fill_cells $::tech_tap_cell] $results/6_fin
 # Timing on extracted wires
 # ASAP7 has one set of extraction rules. The SPEF is read once for each corner, since a single
 # read left the fast corner's hold several ps off.
+if { [info exists ::env(CUT_RESISTANCE)] } {
+  source $::env(FLOW_DIR)/cut_resistance.tcl
+  set_cut_resistance $::env(CUT_RESISTANCE)
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $results/6_final.spef
