@@ -483,7 +483,7 @@ rel21-synth: $(REL21_RESULTS)/1_synth.v
 # whose net is still slow gets a second buffer halfway to its slow pins, and the third adds no
 # clock buffer, so that every clock net that the last FF session reads hold through has an
 # extracted wire. Its extractions give each via the kit's resistance, as sign-off's do.
-REL21_CUTS := flow/cut_resistance.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
+REL21_CUTS := flow/extract_vias.tcl flow/cut_resistance.tcl $(FLOW_HOME)/platforms/asap7/setRC.tcl
 REL21_STAGE_ENV := $(STAGE_ENV) FLOW_BUILD=$(abspath $(REL21_FLOW)) \
   RESULTS=$(abspath $(REL21_RESULTS)) NETLIST=$(abspath $(REL21_RESULTS))/1_synth.v \
   ECO_PREFIX=rel21 CUT_RESISTANCE=$(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -522,7 +522,7 @@ $(REL21_RESULTS)/7_2_patched.odb: $(BUILD)/stamps/rel21_patch
 	  ECO_OUTPUT=7_2_patched.odb ECO_REPORT=patch_route.rpt,_patch)
 
 define rel21_round
-	$(call rel21_stage,extract,EXTRACT_DB=$(1) EXTRACT_SPEF=$(basename $(1)).spef,_$(2))
+	$(call rel21_stage,extract_vias,EXTRACT_DB=$(1) EXTRACT_SPEF=$(basename $(1)).spef,_$(2))
 	$(call rel21_stage,rev2_repair,$(4) ECO_CORNER=SS ECO_INPUT=$(1) ECO_SPEF=$(basename $(1)).spef \
 	  ECO_OUTPUT=7_$(2)_ss.odb ECO_NETS=$(2)_ss.nets ECO_REPORT=$(2)_ss.rpt,_$(2)_ss)
 	$(call rel21_stage,rev2_repair,$(4) ECO_CORNER=FF ECO_INPUT=7_$(2)_ss.odb \

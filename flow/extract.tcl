@@ -10,13 +10,6 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/net_names.tcl
 read_corners
 read_db $::env(RESULTS)/$::env(EXTRACT_DB)
-
-# Releases 1.0 and 2.0 were extracted with vias as shorts, and are rebuilt as made.
-if { [info exists ::env(CUT_RESISTANCE)] } {
-  source $::env(FLOW_DIR)/cut_resistance.tcl
-  set_cut_resistance $::env(CUT_RESISTANCE)
-}
-
 puts "nets renamed apart from instances: [rename_nets_apart]"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

@@ -38,6 +38,7 @@ write_verilog -remove_cells [concat $fill_cells $::tech_tap_cell] $results/6_fin
 # Timing on extracted wires
 # ASAP7 has one set of extraction rules. The SPEF is read once for each corner, since a single
 # read left the fast corner's hold several ps off.
+# Release 2.1 gives each via the kit's resistance, and the releases before it took vias as shorts.
 if { [info exists ::env(CUT_RESISTANCE)] } {
   source $::env(FLOW_DIR)/cut_resistance.tcl
   set_cut_resistance $::env(CUT_RESISTANCE)
