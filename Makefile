@@ -22,11 +22,12 @@ TECH_TCL := $(BUILD)/tech/tech.tcl
 SDC_FILE := constraints/stixel.sdc
 
 # A stage runs again when the hash of its inputs changes. The stamp is rewritten only then,
-# so a touched but unchanged file costs nothing.
+# so a touched but unchanged file costs nothing. Each make hashes into a file of its own,
+# since sign-off's steps check the same stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$ || { rm -f $@.$$$$; exit 1; }; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # Synthesis
@@ -911,31 +912,60 @@ view-timing:
 # step runs, and the target fails if any of them failed; each prints its own verdict.
 SIGNOFF_OUT := $(BUILD)/signoff/stixel
 
-# The two lists run side by side once release 1.0's GDS is built, each in its own folders.
-# Their sub-makes take release 1.0's database as made, so that neither side runs the stamps
-# of the other. Release 1.0's and revision 2's own sign-off (signoff-full, rev2-signoff-full)
-# stay callable targets.
+# Release 2.1's checks of its sources run beside release 1.0's build, and its checks of the
+# layout beside its sign-off. The flow's results on release 1.0 run beside both ECOs. Every
+# sub-make takes release 1.0's database as made. Release 1.0's and revision 2's own sign-off
+# (signoff-full, rev2-signoff-full) stay callable targets.
 SIGNOFF_STEPS := rc-fit rc-check rc-paths margins
-REL21_SIGNOFF_STEPS := rev2-gds rel21-gds rel21-signoff-full rel21-stage-signoff rel21-views \
-  rel21-view-timing rel21-check-scan rel21-check-xprop rel21-check-final rel21-shift-ir \
-  rel21-net-changes rel21-test-model rel21-strays rel21-prove-mutants
+REL21_SOURCE_STEPS := rel21-sources rel21-test-model rel21-check-xprop rel21-strays \
+  rel21-prove-mutants
+REL21_BUILD_STEPS := rev2-gds rel21-gds
+REL21_SIGNOFF_STEPS := rel21-signoff-full rel21-stage-signoff
+REL21_LAYOUT_STEPS := rel21-views rel21-view-timing rel21-check-scan rel21-check-final \
+  rel21-shift-ir rel21-net-changes
 
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff:
 	@mkdir -p $(BUILD)/signoff
+	@rm -f $(addprefix $(BUILD)/signoff/,steps.log rel21_sources.log rel21_build.log \
+	  rel21_signoff.log rel21_layout.log)
 	@run_steps() { \
-	  status=0; \
+	  local step failed=0; \
 	  for step in "$$@"; do \
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory -o $(NETLIST) -o $(RESULTS)/6_final.odb \
-	      -o $(RESULTS)/6_final.gds $$step || { status=1; echo "== $$step failed"; }; \
+	      -o $(RESULTS)/6_final.gds $$step || { failed=1; echo "== $$step failed"; }; \
 	  done; \
-	  return $$status; \
+	  return $$failed; \
 	}; \
-	run_steps $(SIGNOFF_STEPS) > $(BUILD)/signoff/steps.log 2>&1 & base=$$!; \
-	run_steps $(REL21_SIGNOFF_STEPS) > $(BUILD)/signoff/rel21_steps.log 2>&1 & rel21=$$!; \
-	status=0; wait $$base || status=1; wait $$rel21 || status=1; \
-	grep -h "^== \|^SIGNOFF\|PASS$$\|FAIL$$" $(BUILD)/signoff/steps.log $(BUILD)/signoff/rel21_steps.log; \
+	not_run() { \
+	  local step reason="$$1"; \
+	  shift; \
+	  for step in "$$@"; do echo "== $$step failed: not run, $$reason"; done; \
+	}; \
+	logs=$(BUILD)/signoff; \
+	run_steps $(REL21_SOURCE_STEPS) > $$logs/rel21_sources.log 2>&1 & sources=$$!; \
+	status=0; \
+	if $(MAKE) --no-print-directory $(RESULTS)/6_final.gds; then \
+	  run_steps $(SIGNOFF_STEPS) > $$logs/steps.log 2>&1 & base=$$!; \
+	  if run_steps $(REL21_BUILD_STEPS) > $$logs/rel21_build.log 2>&1; then \
+	    run_steps $(REL21_SIGNOFF_STEPS) > $$logs/rel21_signoff.log 2>&1 & signoff=$$!; \
+	    run_steps $(REL21_LAYOUT_STEPS) > $$logs/rel21_layout.log 2>&1 || status=1; \
+	    wait $$signoff || status=1; \
+	  else \
+	    status=1; \
+	    not_run "release 2.1's GDS was not built" $(REL21_SIGNOFF_STEPS) $(REL21_LAYOUT_STEPS) \
+	      > $$logs/rel21_signoff.log; \
+	  fi; \
+	  wait $$base || status=1; \
+	else \
+	  status=1; \
+	  not_run "release 1.0's GDS was not built" $(SIGNOFF_STEPS) $(REL21_BUILD_STEPS) \
+	    $(REL21_SIGNOFF_STEPS) $(REL21_LAYOUT_STEPS) > $$logs/steps.log; \
+	fi; \
+	wait $$sources || status=1; \
+	grep -h "^== \|^SIGNOFF\|PASS$$\|FAIL$$" $(addprefix $$logs/,rel21_sources.log steps.log \
+	  rel21_build.log rel21_signoff.log rel21_layout.log) 2>/dev/null; \
 	exit $$status
 
 .PHONY: signoff-full check-final
