@@ -11,33 +11,29 @@ gds = "build/rel21/flow/results/6_final.gds"
 start = "build/rev2/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_75301_", "_75302_", "_75303_", "_75304_", "_75305_", "_75306_", "_75307_", "_75308_",
-  "_75309_", "_75310_", "_75311_", "_75312_", "_75313_", "_75314_", "_75315_", "_75316_",
-  "_75317_", "_75318_", "_75319_", "_75320_", "_75321_", "_75322_", "_75323_", "_75324_",
-  "_75325_", "_75326_", "_75327_", "_75328_", "_75329_", "_75330_", "_75331_", "_75333_",
-  "_75336_", "_75337_", "_75338_", "_75339_", "_75340_", "_75341_", "_75342_", "_75343_",
-  "_75344_", "_75345_", "_75346_", "_75347_", "_75348_", "_75349_", "_75350_", "_75351_",
-  "_75352_", "hold16671", "hold16751", "hold17182", "hold17868", "clkbuf_leaf_4_clk_regs",
-  "rel21_eco_clock_117964", "lane[1].u_vote_lane.vote[2]$_SDFF_PP0_",
-  "lane[5].u_vote_lane.vote[3]$_SDFF_PP0_", "lane[6].u_vote_lane.vote[0]$_SDFF_PP0_",
-  "lane[6].u_vote_lane.vote[1]$_SDFF_PP0_", "u_reader.beat_counting$_SDFF_PP0_",
-  "u_reader.beat_kept$_SDFF_PP0_", "u_reader.column_lead[0]$_SDFF_PP0_",
-  "u_reader.column_lead[1]$_SDFF_PP0_", "u_reader.column_lead[2]$_SDFF_PP0_",
-  "u_reader.column_lead[3]$_SDFF_PP0_", "u_reader.column_lead[4]$_SDFF_PP0_",
-  "u_reader.column_lead[5]$_SDFF_PP0_", "u_reader.column_lead[6]$_SDFF_PP0_",
-  "u_reader.column_lead[7]$_SDFF_PP0_", "u_reader.column_lead[8]$_SDFF_PP0_",
-  "u_reader.column_lead[9]$_SDFF_PP0_", "u_reader.column_lead[10]$_SDFF_PP0_",
-  "u_reader.decided$_SDFF_PP0_", "u_reader.foot_counting$_SDFF_PP0_",
-  "u_reader.foot_kept$_SDFF_PP0_"
+  "_75301_", "_75302_", "_75303_", "_75304_", "_75305_", "_75306_", "_75307_", "_75308_", "_75309_",
+  "_75310_", "_75311_", "_75312_", "_75313_", "_75314_", "_75315_", "_75316_", "_75317_", "_75318_",
+  "_75319_", "_75320_", "_75321_", "_75322_", "_75323_", "_75324_", "_75325_", "_75326_", "_75327_",
+  "_75328_", "_75329_", "_75330_", "_75331_", "_75333_", "_75336_", "_75337_", "_75338_", "_75339_",
+  "_75340_", "_75341_", "_75342_", "_75343_", "_75344_", "_75345_", "_75346_", "_75347_", "_75348_",
+  "_75349_", "_75350_", "_75351_", "_75352_", "hold16671", "hold16751", "hold17182", "hold17868",
+  "u_reader.beat_counting$_SDFF_PP0_", "u_reader.beat_kept$_SDFF_PP0_",
+  "u_reader.column_lead[0]$_SDFF_PP0_", "u_reader.column_lead[1]$_SDFF_PP0_",
+  "u_reader.column_lead[2]$_SDFF_PP0_", "u_reader.column_lead[3]$_SDFF_PP0_",
+  "u_reader.column_lead[4]$_SDFF_PP0_", "u_reader.column_lead[5]$_SDFF_PP0_",
+  "u_reader.column_lead[6]$_SDFF_PP0_", "u_reader.column_lead[7]$_SDFF_PP0_",
+  "u_reader.column_lead[8]$_SDFF_PP0_", "u_reader.column_lead[9]$_SDFF_PP0_",
+  "u_reader.column_lead[10]$_SDFF_PP0_", "u_reader.decided$_SDFF_PP0_",
+  "u_reader.foot_counting$_SDFF_PP0_", "u_reader.foot_kept$_SDFF_PP0_"
 ]
-reason = "release 2.1 removes the 49 gates of the reader's old drop and ready logic and 4 hold cells on its paths, adds the reader's 16 new flops on the clock leaf beside them, sizes up that leaf's clock buffer, and moves four vote-lane flops of the same leaf to a new clock buffer for their slow clock edges"
+reason = "release 2.1 removes the 49 gates of the reader's old drop and ready logic and 4 hold cells on its paths, and adds the reader's 16 new flops on the clock leaf beside them"
 
-# Bounds on the ECO, from its first frozen check on release 2.0's database (run 025: 293 cells
-# added, 53 removed, 2 resized, 1 moved, 807 nets rerouted) with a margin for the router and
+# Bounds on the ECO, from its first frozen check on release 2.0's database (run 027: 286 cells
+# added, 53 removed, 1 resized, 0 moved, 785 nets rerouted) with a margin for the router and
 # repair, which touch neighbours: a quarter more, and at least 4
 [[goal]]
 figure = "cells_added"
-max = 367
+max = 358
 
 [[goal]]
 figure = "cells_removed"
@@ -45,15 +41,15 @@ max = 67
 
 [[goal]]
 figure = "cells_resized"
-max = 6
-
-[[goal]]
-figure = "cells_moved"
 max = 5
 
 [[goal]]
+figure = "cells_moved"
+max = 4
+
+[[goal]]
 figure = "nets_rerouted"
-max = 1009
+max = 982
 
 # Own behavioural models with true writes
 [[macro]]
