@@ -596,28 +596,28 @@ clock leaf and moved four of that leaf's flops to a new clock buffer, none
 of them a port register.
 
 Release 2.1's views are written from its routed database by ``make
-rel21-views`` (run 025), and ``make rel21-view-timing`` compares them with
-the routed block as above. Inputs agree within 0.6 ps. ``res_tvalid`` now
-leaves through an AND of two flops, the trace-back's output register and the
-core's reset copy behind its buffer tree. Its arc from ``clk`` in both views,
-the early one too (867.3 ps rising at SS, against 902.4 ps in the nominal
-view), follows the reset copy's path, the later of the two, so hold through
-the views is optimistic by the difference. Why the view writer takes that
-path for the early view was not traced. The block's own hold slack on ``res_tvalid`` under the
-plain constraints is +762.9 ps at SS, +555.3 ps at TT and +433.5 ps at FF.
-The chip must add the guard bands below when it times release 2.1 through
-its views, measured the same way and rounded up to 0.5 ps:
+rel21-views`` (run 027), and ``make rel21-view-timing`` compares them with
+the routed block as above. Inputs agree within 0.6 ps. Its SPEF, unlike
+release 2.0's, gives each via the kit's resistance, as sign-off's extraction
+does. ``res_tvalid`` now leaves through an AND of two flops, the
+trace-back's output register and the core's reset copy behind its buffer
+tree. Its arc from ``clk`` in both views, the early one too, follows the
+reset copy's path, the later of the two, so hold through the views is
+optimistic by the difference. Why the view writer takes that path for the
+early view was not traced. The block's own hold slack on ``res_tvalid``
+under the plain constraints is +762.2 ps at SS, +554.5 ps at TT and +432.8 ps
+at FF. The chip must add the guard bands below when it times release 2.1
+through its views, measured the same way and rounded up to 0.5 ps:
 
 ===================  ======  ========  =======  =======
 Output, release 2.1  Check   SS        TT       FF
 ===================  ======  ========  =======  =======
-``res_tvalid``       setup   7.5 ps    9.5 ps   11.0 ps
-``res_tvalid``       hold    164.5 ps  99.0 ps  66.5 ps
+``res_tvalid``       setup   7.5 ps    9.0 ps   11.0 ps
+``res_tvalid``       hold    164.5 ps  98.5 ps  66.0 ps
 ``res_tdata[16]``    setup   7.0 ps    7.5 ps   9.0 ps
 ``res_tlast``        setup   4.0 ps    4.0 ps   4.5 ps
 ``disp_tready``      setup   1.5 ps    1.5 ps   1.5 ps
 ``axil_rvalid``      hold    2.5 ps    none     none
-``axil_bvalid``      setup   1.5 ps    none     none
 ``axil_bvalid``      hold    2.0 ps    none     none
 ===================  ======  ========  =======  =======
 

@@ -452,3 +452,13 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0
      - 7,211
      - 51,588
+   * - :doc:`027_release_2_1_via_resistance`
+     - a3e451d (sign-off configuration bd0c614)
+     - release 2.1's ECO on extractions with the kit's via resistances, to GDS; sign-off PASS (30 checks); stage figures equal sign-off's
+     - +23.1
+     - 0.0
+     - +5.9 (FF)
+     - not run
+     - 0
+     - 7,211
+     - 51,581

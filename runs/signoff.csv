@@ -17,18 +17,18 @@ stixel,wire_length_um,616416
 stixel_rel21,bench_column_cycles,146
 stixel_rel21,bench_frame_cycles,71177
 stixel_rel21,bench_traceback_step_cycles,2
-stixel_rel21,cell_area_um2,7211.44
+stixel_rel21,cell_area_um2,7210.64
 stixel_rel21,core_area_um2,66135.6
 stixel_rel21,die_area_um2,68390
 stixel_rel21,excepted_endpoints,0
 stixel_rel21,exceptions,4
-stixel_rel21,hold_slack_ns,0.00572
+stixel_rel21,hold_slack_ns,0.005903
 stixel_rel21,period_ns,1.122
-stixel_rel21,power_mw,72.7501
-stixel_rel21,setup_slack_ns,0.023613
+stixel_rel21,power_mw,72.7452
+stixel_rel21,setup_slack_ns,0.023146
 stixel_rel21,synth_cells,43792
 stixel_rel21,timed_endpoints,32707
-stixel_rel21,wire_length_um,623756
+stixel_rel21,wire_length_um,623728
 stixel_rev2,bench_column_cycles,146
 stixel_rev2,bench_frame_cycles,71177
 stixel_rev2,bench_traceback_step_cycles,2
