@@ -2,8 +2,8 @@ Release 2.1
 ===========
 
 Release 2.1 of the stixel engine is not yet released. These notes describe
-the layout of run 025, made on 4bfb327 with the sign-off configuration of
-4dce933 and recorded in 870234e. It repairs two faults of release 2.0, and its ports, registers and
+the layout of run 027, made on a3e451d with the sign-off configuration of
+bd0c614 and recorded in 33af39b. It repairs two faults of release 2.0, and its ports, registers and
 ``ID`` value (``0x53545802``) are those of revision 2:
 
 - ``res_tvalid`` is gated at the port by the core's registered copy of
@@ -30,7 +30,9 @@ RTL, testbench, cases and flow of release 1.0 are unchanged, and release
 2.0's database is rebuilt byte for byte under the changed repair stage. The
 change is held as patches in ``eco/`` (``rel21_rtl``, ``rel21_tb``,
 ``rel21_model`` and ``rel21_formal``), which ``make rel21-sources`` applies
-to a copy under ``build/rel21`` after revision 2's patches.
+to a copy under ``build/rel21`` after revision 2's patches. The ECO's
+extractions give each via the kit's resistance, as sign-off's do, where
+those of releases 1.0 and 2.0 took vias as shorts.
 
 Delivered
 ---------
@@ -52,7 +54,8 @@ Delivered
    * - ECO stages
      - revision 2's ``flow/rev2_cones.py``, ``flow/rev2_patch.tcl`` and
        ``flow/rev2_repair.tcl`` with ``ECO_PREFIX=rel21`` and three numbered
-       repair rounds, and the base flow's routing, merge and finishing stages
+       repair rounds, ``flow/extract_vias.tcl`` for their extractions, and
+       the base flow's routing, merge and finishing stages
    * - Sign-off configuration
      - ``signoff/stixel_rel21.toml``: the same locked limits, the patched copy
        as its design, a ``[frozen]`` table against release 2.0's final
@@ -69,7 +72,7 @@ all three releases from an empty build folder and checks release 2.1.
 Sign-off
 --------
 
-``signoff run signoff/stixel_rel21.toml --record`` on run 025's layout gave
+``signoff run signoff/stixel_rel21.toml --record`` on run 027's layout gave
 SIGNOFF PASS with 30 checks (function, equivalence against release 2.1's
 synthesized netlist, crossings, the ``[frozen]`` check against release 2.0's
 final database, timing at SS, TT and FF with extracted parasitics and 5% OCV,
@@ -78,9 +81,9 @@ and static IR drop, DRC, LVS, the goals of the specification and of the ECO,
 and 24 planted faults), and wrote release 2.1's figures into
 ``runs/signoff.csv``::
 
-    PASS  frozen       7 of 7 items passed, 253 s
+    PASS  frozen       7 of 7 items passed, 298 s
     PASS  goals        10 of 10 items passed, 0 s
-    PASS  faults       24 of 24 items passed, 1160 s
+    PASS  faults       24 of 24 items passed, 1002 s
     SIGNOFF PASS stixel_rel21: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 .. list-table::
@@ -89,16 +92,16 @@ and 24 planted faults), and wrote release 2.1's figures into
 
    * - Figure
      - Release 2.0 (run 022)
-     - Release 2.1 (run 025)
+     - Release 2.1 (run 027)
    * - Worst setup at SS / TT / FF
      - +27.1 / +72.9 / +83.5 ps
-     - +23.6 / +70.6 / +81.7 ps
+     - +23.1 / +70.6 / +81.7 ps
    * - Worst hold at SS / TT / FF
      - +12.4 / +10.5 / +5.5 ps
-     - +15.9 / +10.5 / +5.7 ps
+     - +16.3 / +10.5 / +5.9 ps
    * - Port registers from the ``clk`` mean at SS
      - 42.2 ps
-     - 42.0 ps
+     - 42.1 ps
    * - Power, full-rate workload at TT
      - 72.71 mW (estimate)
      - 72.75 mW (estimate)
@@ -107,25 +110,23 @@ and 24 planted faults), and wrote release 2.1's figures into
      - 0.998%
    * - Cells, cell area
      - 51,348 cells, 7,183 um2
-     - 51,588 cells, 7,211 um2
+     - 51,581 cells, 7,211 um2
    * - Wire length
      - 619,573 um
-     - 623,756 um
+     - 623,728 um
 
 The ``[frozen]`` check finds ports, pins, pin order and outline unchanged,
-and every placement and clock-tree change among the 75 that it excepts. The
-goals bound the ECO at 367 cells added, 67 removed, 6 resized, 5 moved and
-1,009 nets rerouted; run 025 added 293 cells, removed 53, resized 2, moved 1
-and rerouted 807 nets.
+and every placement and clock-tree change among the 69 that it excepts. The
+goals bound the ECO at 358 cells added, 67 removed, 5 resized, 4 moved and
+982 nets rerouted; run 027 added 286 cells, removed 53, resized 1, moved none
+and rerouted 785 nets.
 
 The project's own scripts pass on the final database (scan flush, four-state
 simulation, floorplan and SLVT checks, shift-mode IR drop of 0.329% VDD and
 0.341% VSS, the views and their comparison, the stray-start sweep, the model
-tests and the mutant proofs), except the comparison of the finishing stage's
-timing with sign-off's, which misses its 5 ps at SS (setup 6.3 ps and hold
-5.9 ps apart) because the two count the port budgets from different
-registers (run 025 record). Sign-off does not judge the RC fit or the stage
-margins, which stand as before.
+tests, the mutant proofs and the comparison of the finishing stage's timing
+with sign-off's, every figure within 0.1 ps). Sign-off does not judge the RC
+fit or the stage margins, which stand as before.
 
 For the chip
 ------------
@@ -144,11 +145,10 @@ Two things change at the ports:
 Open
 ----
 
-- ``make signoff`` from an empty build folder (run 026, on 870234e) rebuilt
-  the three releases byte for byte and gave SIGNOFF PASS on release 2.1 with
-  30 checks, ``record`` among them; its later steps had not ended when these
-  notes were written.
-- ``make rel21-stage-signoff`` fails, as above.
+- ``make signoff`` from an empty build folder has not run on this
+  configuration. Run 026 (on 870234e) rebuilt the three releases byte for
+  byte, with run 025's layout of release 2.1, and gave SIGNOFF PASS on it;
+  that layout's stage comparison failed, and its later steps did not end.
 - The README's open items give the rest: the word that can leave at the end
   of the first reset cycle, the views' ``res_tvalid`` arc, the new flops'
   scan wires, and the limits of the resynchronization rule.

@@ -10,7 +10,7 @@ is one flat ASAP7 block of about 51,000 cells and 14 SRAM macros at 891 MHz,
 taken from SystemVerilog through OpenROAD-flow-scripts synthesis and our own
 OpenROAD stages.
 
-![Routed block of release 2.1, run 025](runs/layout.png)
+![Routed block of release 2.1, run 027](runs/layout.png)
 
 There are two releases. Release 1.0 (commit 2e93c98, release notes
 "Release 1.0") is revision 1, built by run 018. Release 2.0 (commit 1299ac1,
@@ -26,15 +26,14 @@ port by the core's reset copy, so that it is low from the second cycle of a
 core reset, and of two held starts after a mismatch or reset the first
 decision goes by the columns that each link has passed, so that a stray
 start costs its own frame and at most the next. Its RTL, bench, model and
-proofs are in `eco/rel21_*.patch`. Run 025's ECO meets timing at both corners, and
+proofs are in `eco/rel21_*.patch`. Its ECO extracts with the kit's via
+resistances, as sign-off does. Run 027's ECO meets timing at both corners,
 `signoff run signoff/stixel_rel21.toml --record` gave **SIGNOFF PASS** on its
-layout with 30 checks (870234e holds its figures). `make signoff` from an
-empty build folder (run 026, on 870234e) rebuilt all three releases byte
-for byte and gave **SIGNOFF PASS** on release 2.1 with 30 checks, `record`
-among them. It is not yet released: the project's own comparison of the
-finishing stage's timing with sign-off's misses its 5 ps by 1.3 ps, and run
-026's later steps had not ended when the session stopped (see Open items). The specification and
-interface describe release 2.1.
+layout with 30 checks (33af39b holds its figures), the finishing stage's
+figures equal sign-off's, and every one of the project's own scripts on
+release 2.1 passes. It is not yet released, because `make signoff` from an
+empty build folder has not run on this configuration (see Open items). The
+specification and interface describe release 2.1.
 
 Main builds release 1.0 again: its flow stages and their make rules have
 their 2e93c98 content, and runs 022, 023, 024 and 026 rebuilt run 018's
@@ -60,35 +59,35 @@ whose final database runs 022, 023 and 024 rebuilt byte for byte. Release
 2.0's come from run 022 (release 1.0 rebuilt by `make gds` on ba1a71e, then
 `make signoff` on 17d1843, sign-off record 5fed0f3). Each is sign-off's
 figure, or the named script's on that run's final database. Release 2.1's
-come from run 025 (its ECO on 4bfb327 in run 024's build folder, with
-release 2.0 rebuilt under the changed repair stage, and its sign-off record
-870234e); release 2.1 is not yet released.
+come from run 027 (its ECO on a3e451d in run 024's build folder, sign-off
+configuration bd0c614, sign-off record 33af39b); release 2.1 is not yet
+released.
 
-| Target | Limit | Release 1.0 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 025) | Status |
+| Target | Limit | Release 1.0 (run 018) | Release 2.0 (run 022) | Release 2.1 (run 027) | Status |
 | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +30.7 ps on the gating check from `reg_phase` to the register clock gate (review item R4); +72.9 ps at TT, +83.5 ps at FF | +27.1 ps on the same check; +72.9 ps at TT, +83.5 ps at FF | +23.6 ps on `disp_tuser[0]` into `u_reader.beat_user[0]`; +70.6 ps at TT, +81.7 ps at FF | met |
-| Hold at SS, TT and FF, both modes | >= 0 | +15.8, +10.7, +4.7 ps | +12.4, +10.5, +5.5 ps | +15.9, +10.5, +5.7 ps | met |
-| Port registers near the mean clock arrival | 56.1 ps | 42.2 ps at SS, 0 of 403 over | 42.2 ps at SS, 0 of 410 over (the 7 new result flops are port registers) | 42.0 ps at SS | met |
-| Clock slew at TT | 60 ps | 55.8 ps, 0 of 6,632 pins over | 55.8 ps, 0 of 6,646 pins over | 55.8 ps | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1,122 ps, setup slack >= 0 | +30.7 ps on the gating check from `reg_phase` to the register clock gate (review item R4); +72.9 ps at TT, +83.5 ps at FF | +27.1 ps on the same check; +72.9 ps at TT, +83.5 ps at FF | +23.1 ps on `disp_tuser[0]` into `u_reader.beat_user[0]`; +70.6 ps at TT, +81.7 ps at FF | met |
+| Hold at SS, TT and FF, both modes | >= 0 | +15.8, +10.7, +4.7 ps | +12.4, +10.5, +5.5 ps | +16.3, +10.5, +5.9 ps | met |
+| Port registers near the mean clock arrival | 56.1 ps | 42.2 ps at SS, 0 of 403 over | 42.2 ps at SS, 0 of 410 over (the 7 new result flops are port registers) | 42.1 ps at SS, 0 of 410 over | met |
+| Clock slew at TT | 60 ps | 55.8 ps, 0 of 6,632 pins over | 55.8 ps, 0 of 6,646 pins over | 55.8 ps, 0 of 6,662 pins over | met |
 | Slew, capacitance, port buffers | Liberty and SDC limits | worst slew 0.298 ns at SS, every input buffered | worst slew 0.298 ns at SS, every input buffered | `electrical` passes, 13 of 13 items | met |
 | Final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | every register matches | 6,746 of 6,821 next states proved against the RTL, the other 75 on 64 random runs of 20,000 cycles | the same 6,746 of 6,821 against the RTL; 6,643 of 6,643 next states proved against revision 2's synthesized netlist | `rtl` passes 7 of 7 items against the RTL; `equiv` 6 of 6 against release 2.1's synthesized netlist | met |
-| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,970 at synthesis, 51,279 routed | 44,058 at synthesis, 51,348 routed | 43,792 at synthesis, 51,588 routed | met |
+| Cells at synthesis | about 47,000 (ceiling 94,000) | 43,970 at synthesis, 51,279 routed | 44,058 at synthesis, 51,348 routed | 43,792 at synthesis, 51,581 routed | met |
 | Outline, frozen at RTL freeze | die area 68,380 to 68,400 um2; 1.25:1 at 53% starting utilization | 68,390 um2; 287.5 x 230.0 um core, 1.2498:1, 53.04% (`check_floorplan.tcl`) | the same outline (`frozen` outline, pins, ports and pin order unchanged) | the same outline (`frozen` passes 7 of 7) | met |
 | Column period, frame, trace-back step (bench figures) | 160, 80,000, 4 cycles | 146, 71,177, 2 | 146, 71,177, 2 | 146, 71,177, 2 | met |
 | SLVT share of cells | at most 25% | 11.87% (`make check-final`) | 11.88% (`make rev2-check-final`) | 11.94% (`make rel21-check-final`) | met |
 | Keep-out, pin sides, macro orientation, chains | specification | `check_floorplan.tcl` passes 10 of 10 | passes 10 of 10; chains of 415 to 416 flops | passes 10 of 10; chains of 416 to 417 flops | met |
 | Scan flush through 16 chains | every bit at every `scan_out` | `make check-scan` passes | `make rev2-check-scan` passes | `make rel21-check-scan` passes | met |
 | No unknown control output after reset | four-state simulation | `make check-xprop` passes | `make rev2-check-xprop` passes | `make rel21-check-xprop` passes | met |
-| Static IR drop, func | 2.5% per rail | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.998% on the worst rail at 72.75 mW | met |
+| Static IR drop, func | 2.5% per rail | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.964% VDD, 0.998% VSS at 72.7 mW | 0.964% VDD, 0.998% VSS at 72.75 mW | met |
 | Static IR drop, shift | 2.5% per rail | 0.329% VDD, 0.341% VSS at 35.1 mW (`make shift-ir`, own script) | 0.329% VDD, 0.341% VSS (`make rev2-shift-ir`) | 0.329% VDD, 0.341% VSS (`make rel21-shift-ir`) | met |
 | Coverage and mutants | 90% lines and branches | 100% lines, 99.6% branches; mutants 29 of 30 and 18 of 20, the three survivors proved to change no port (`make prove-mutants`) | 100% lines, 99.6% branches; mutants 29 of 30 and 19 of 20, the two survivors proved again to change no port (`make rev2-prove-mutants`) | 100% lines, 99.6% branches; mutants 29 of 30 and 19 of 20, release 2.0's two survivors, proved again to change no port (`make rel21-prove-mutants`) | met |
 | Faults planted back | each caught by its run | the 13 review faults | 18 of 18: the 13 review faults with the `eco/` patches over them, and 5 faults of the change | 24 of 24: the review faults with the `eco/` patches over them, and the faults of both changes | met |
-| Stage figures against sign-off | within 5 ps (stage reports) | within 0.5 ps (`make stage-signoff`) | within 4.0 ps (`make rev2-stage-signoff`) | **SS setup 6.3 ps and SS hold 5.9 ps apart** (`make rel21-stage-signoff` fails; the port budgets' reference register differs) | met in 1.0 and 2.0; missed in 2.1 |
-| Frozen layout and the ECO's own bounds | `[frozen]` and goals of `signoff/stixel_rev2.toml` | (not an ECO) | `frozen` passes 7 of 7; goals 10 of 10 (90 cells added, 21 removed, 1 resized, 1 moved, 238 nets rerouted) | `frozen` passes 7 of 7; goals 10 of 10 (293 cells added, 53 removed, 2 resized, 1 moved, 807 nets rerouted) | met |
+| Stage figures against sign-off | within 5 ps (stage reports) | within 0.5 ps (`make stage-signoff`) | within 4.0 ps (`make rev2-stage-signoff`) | within 0.1 ps (`make rel21-stage-signoff`; run 025 missed by 6.3 ps while the flow took vias as shorts) | met |
+| Frozen layout and the ECO's own bounds | `[frozen]` and goals of `signoff/stixel_rev2.toml` | (not an ECO) | `frozen` passes 7 of 7; goals 10 of 10 (90 cells added, 21 removed, 1 resized, 1 moved, 238 nets rerouted) | `frozen` passes 7 of 7; goals 10 of 10 (286 cells added, 53 removed, 1 resized, 0 moved, 785 nets rerouted) | met |
 | Per-layer RC fit to OpenRCX | 15% on 90% of nets, 30 ps on 200 endpoints | 75.5% of nets, 150 of 200 endpoints; best of all attempts 75.5% and 153 of 200 (run 011) | not measured again: the ECO keeps release 1.0's route, and the fit is the flow's | not measured again | missed |
 | Stage setup margins | 15%, 8%, 5%, 3% of the period, each held by its stage and covering the next stage's loss | stages end at +17.5, +1.4, +45.2, +20.8 ps against 168, 90, 56, 34 ps; losses +16.1, -43.8, +24.4, -9.9 ps, all covered (`make margins` fails; run 024 gave the same figures) | the same stages | the same stages | missed |
 | Routing, DRC, LVS | no marker beyond a stock block's | 0 routing violations; DRC passes on 144 of 720 windows; LVS passes | 0 routing violations; DRC passes; LVS passes | 0 routing violations; DRC passes; LVS passes | met |
-| Power at TT, full-rate workload | (estimate) | 72.70 mW, clock 3.54 mW | 72.71 mW, clock 3.54 mW | 72.75 mW, clock 3.55 mW | estimate |
+| Power at TT, full-rate workload | (estimate) | 72.70 mW, clock 3.54 mW | 72.71 mW, clock 3.54 mW | 72.75 mW | estimate |
 
 ## Revision 2 ECO
 
@@ -112,58 +111,59 @@ their connections and 73 kept them but were routed again
 stitching, the repair rounds and what a metal-only version would have
 needed.
 
-## Release 2.1 (run 025)
+## Release 2.1 (run 027)
 
-Run 025 is release 2.1's ECO on 4bfb327, in run 024's build folder, after
-make had rebuilt release 2.0 under the changed repair stage (its final
-database again `bcd5c3f2...`). Its sign-off configuration's `[frozen]` list
-and goals (4dce933) come from this run's first frozen check. Run 024's
-version of release 2.1, which gated `res_tvalid` with `rst_n` as well, its
-two faults of that gate and its two-round repair stage are at 505d226, where
-`make signoff` runs them as the run 024 record gives.
+Run 027 is release 2.1's ECO on a3e451d, in run 024's build folder. Its RTL,
+patch and repair rules are run 025's, but its repair rounds and finishing
+stage read extractions that give each via the kit's resistance
+(`flow/cut_resistance.tcl`), as sign-off's extraction does; releases 1.0 and
+2.0 keep the extraction that built them, so make rebuilds them as made. Its
+sign-off configuration's `[frozen]` list and goals (bd0c614) come from this
+run's first frozen check. Run 025's layout (on 4bfb327, extracted with vias
+as shorts) is in its record; run 024's version of release 2.1, which gated
+`res_tvalid` with `rst_n` as well, is at 505d226.
 
 | Check | Result |
 | --- | --- |
-| Function on the patched copy (`make rel21-function`) | bench 11 of 11 runs (146 / 71,177 / 2 cycles), coverage and mutants pass; survivors 12 and 94, release 2.0's two |
-| New tests against release 2.0's RTL | the release 2.1 bench fails its resets, framing and resync runs there, and passes on release 2.1's |
-| Faults of the two repairs, planted by hand | `rel21_valid_ungated` and `rel21_event_outlasts_reset` each fail `+test=resets` |
-| Stray starts of both kinds, every `d` from 0 to 63, numbered one up and at random (`make rel21-strays`) | passes (425 s) |
+| Function on the patched copy (sign-off's `design`, `bench`, `coverage`, `mutants`) | bench 11 of 11 runs (146 / 71,177 / 2 cycles), coverage and mutants pass; survivors 12 and 94, release 2.0's two |
+| New tests against release 2.0's RTL | the release 2.1 bench fails its resets, framing and resync runs there, and passes on release 2.1's (run 025) |
+| Faults of the two repairs, planted by hand | `rel21_valid_ungated` and `rel21_event_outlasts_reset` each fail `+test=resets` (run 025); sign-off's `faults` passes 24 of 24 |
+| Stray starts of both kinds, every `d` from 0 to 63, numbered one up and at random (`make rel21-strays`) | passes (324 s) |
 | Model tests (`make rel21-test-model`) | 109 passed |
 | Mutant proofs (`make rel21-prove-mutants`) | PROVE PASS |
-| ECO | 21 endpoints, 254 cone gates, 16 new flops; 293 cells added, 53 removed, 2 resized, 1 moved, 807 nets rerouted; chains of 416 or 417 flops; no router violation left in any of its four routes |
-| Final timing (finishing stage, extracted, one corner a session) | setup +17.3 ps at SS and +81.6 ps at FF; hold +10.0 ps at SS and +5.6 ps at FF; `res_tvalid` +59.8 ps at SS |
-| Cells | 51,588, 7,211 um2, SLVT 11.94% (`make rel21-check-final`, floorplan checks 10 of 10) |
-| Scan flush, four-state simulation (`make rel21-check-scan`, `rel21-check-xprop`) | pass |
+| Four-state simulation (`make rel21-check-xprop`) | passes |
+| ECO | 21 endpoints, 254 cone gates, 16 new flops; 286 cells added, 53 removed, 1 resized, 0 moved, 785 nets rerouted; no clock buffer sized or added; chains of 416 or 417 flops; no router violation in any route |
+| Final timing (finishing stage, extracted, one corner a session) | setup +23.1 ps at SS and +81.7 ps at FF; hold +16.3 ps at SS and +5.9 ps at FF; `res_tvalid` +54.5 ps at SS |
+| Cells | 51,581, 7,211 um2, SLVT 11.94% (`make rel21-check-final`, floorplan checks 10 of 10) |
+| Scan flush (`make rel21-check-scan`) | passes |
 | Shift-mode IR drop (`make rel21-shift-ir`) | 0.329% VDD, 0.341% VSS |
 | Hand-off views (`make rel21-views`, `rel21-view-timing`) | written and checked; guard bands in the integration notes, among them 164.5 ps of hold at SS on `res_tvalid` |
-| Sign-off (`signoff run signoff/stixel_rel21.toml --record`) | **SIGNOFF PASS**, 30 checks (`frozen` 7 of 7, goals 10 of 10, faults 24 of 24, DRC, LVS, equivalence); setup +23.6 / +70.6 / +81.7 ps and hold +15.9 / +10.5 / +5.7 ps at SS / TT / FF; figures recorded in 870234e |
-| Stage figures against sign-off (`make rel21-stage-signoff`) | **fails**: SS setup +17.3 against +23.6 ps and SS hold +10.0 against +15.9 ps, over the 5 ps allowed |
+| Sign-off (`signoff run signoff/stixel_rel21.toml --record`) | **SIGNOFF PASS**, 30 checks (`frozen` 7 of 7, goals 10 of 10, faults 24 of 24, DRC, LVS, equivalence); setup +23.1 / +70.6 / +81.7 ps and hold +16.3 / +10.5 / +5.9 ps at SS / TT / FF; figures recorded in 33af39b |
+| Stage figures against sign-off (`make rel21-stage-signoff`) | passes, every figure within 0.1 ps |
 
 ## Open items
 
-Release 2.1 (run 025):
+Release 2.1 (run 027):
 
-- Run 026, `make signoff` from an empty build folder (started on 3ede537 and
-  moved in its worktree to 870234e, which adds only release 2.1's rows in
-  `runs/signoff.csv`, before its release 2.0 ECO), rebuilt release 1.0's and
-  release 2.0's final databases byte for byte (6165c6fd..., bcd5c3f2...) and
-  release 2.1's as run 025's (d2407ca7...), and its `signoff run
-  signoff/stixel_rel21.toml` gave SIGNOFF PASS with 30 checks (`record` 17
-  of 17; `lock` not applicable in a worktree outside the project's folder).
-  Its steps after the stage comparison (views, scan flush, four-state
-  simulation, final checks, shift-mode IR drop, net changes, model tests,
-  stray sweep, mutant proofs) had not ended when the session stopped; run
-  025 ran each on the same database. `make signoff` fails in any case while
-  `rc_fit`, `margins` and the stage comparison below stand.
-- `make rel21-stage-signoff` fails: the finishing stage's SS setup (+17.3
-  ps) and SS hold (+10.0 ps) lie 6.3 and 5.9 ps below sign-off's, against the
-  5 ps allowed. Both worst paths start at ports, and the two count the port
-  budgets from different registers: the constraints take the register whose
-  clock arrival lies at the mean, and on the two extractions that is
-  `u_pointer_store.staging[431]` (stage) or
-  `u_recursion.lanes[0].lane_unit.leaf[482]` (sign-off), whose early and late
-  midpoints are 0.6 ps apart but whose spreads differ by 12 ps (run 025
-  record). The flow was not changed for it.
+- `make signoff` from an empty build folder has not run on this
+  configuration, so release 2.1 is not released. Run 026 (on 870234e) was the
+  last: it rebuilt all three releases byte for byte, run 025's layout of
+  release 2.1 among them, and gave SIGNOFF PASS on it with 30 checks, but its
+  stage comparison failed and its later steps had not ended when that
+  session stopped (run 026 record). From an empty folder the run needs about
+  3 h 40 min to 4 h 30 min for release 1.0's GDS (runs 024 and 026), 46 and
+  61 minutes for the two ECOs and about an hour for sign-off, so it must
+  start at the beginning of a session. `make signoff` now runs release 2.1's source
+  checks beside release 1.0's build and its layout checks beside its
+  sign-off, which takes them off that path; the order was tried with a stub
+  make, not yet in a real run. It fails in any case while `rc_fit` and
+  `margins` stand.
+- The flow's extraction of releases 1.0 and 2.0 took every via as a short,
+  since the technology LEF gives the cut layers no resistance. Their
+  finishing stages' figures agreed with sign-off's within 4 ps all the same,
+  and they are rebuilt as made. Release 2.1's repair rounds and finishing
+  stage set the kit's via resistances first, and its SPEF equals sign-off's
+  but for the date line (run 027 record).
 - In the first cycle with `rst_n` low, `res_tvalid` follows the trace-back,
   so a word can still leave at the edge that ends that cycle and counts as
   sent. If it is a frame's last, the consumer has the whole frame, but the
@@ -175,15 +175,17 @@ Release 2.1 (run 025):
   the design review (G7) give it. Routing `rst_n`'s wire on the upper layers
   was not tried.
 - Through the hand-off views, `res_tvalid`'s hold is optimistic by 164.5 ps
-  at SS, 99.0 ps at TT and 66.5 ps at FF, because both views' arcs follow the
+  at SS, 98.5 ps at TT and 66.0 ps at FF (run 027), because both views' arcs follow the
   reset copy's path and not the faster one through the trace-back's register.
   The integration notes give these as guard bands; why the view writer takes
   that path for the early view was not traced.
 - The 16 new flops go into the shortest chains, so two of them sit about
   177 um from their chain neighbours, and the 16 hang on one clock leaf.
-  The repair rounds mend the first with edge buffers and halfway buffers,
-  and the second by sizing that leaf's buffer and splitting off four
-  vote-lane flops. The chains stay within one flop of each other (416 or
+  The repair rounds mend the first with edge buffers and halfway buffers.
+  The leaf's slowest clock edge at SS was 67.9 ps in run 027, just under the
+  rounds' 68 ps rule, so it was left as it is (55.8 ps at TT in sign-off,
+  against 60); on run 025's extraction the rounds sized its buffer and split
+  off four vote-lane flops. The chains stay within one flop of each other (416 or
   417 flops).
 - The first decision between held starts goes by column counts; later ones
   keep release 2.0's number order, which is a guess with frames not numbered
@@ -194,7 +196,7 @@ Release 2.1 (run 025):
 - The cone finder compares the netlists by random simulation, which can miss
   a rare condition; an endpoint that reads a register only the new netlist
   has is taken as changed. Sign-off's equivalence check of the final netlist
-  against release 2.1's synthesized netlist passed in run 025.
+  against release 2.1's synthesized netlist passed in run 027.
 - A rehearsal of `.ci/run` on a fresh clone of 05b9e1b with an empty HOME
   passed in about 66 minutes, at the lowest priority beside run 025's
   sign-off and run 026's detailed route. No rehearsal ran alone on this
@@ -333,7 +335,7 @@ The clock tree rebuild (runs 019 to 021, last at commit 2226571):
 | `eco/` | Revision 2 (`rev2_*`) and release 2.1 (`rel21_*`) as patches to the RTL, bench, model and formal harnesses, which the make applies to copies under `build/rev2` and `build/rel21` |
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
-| `flow/` | The ORFS synthesis settings and our own OpenROAD stages, with the ECO stages (`rev2_cones.py`, `rev2_patch.tcl`, `rev2_repair.tcl`) that build revision 2 and, with `ECO_PREFIX=rel21`, release 2.1 |
+| `flow/` | The ORFS synthesis settings and our own OpenROAD stages, with the ECO stages (`rev2_cones.py`, `rev2_patch.tcl`, `rev2_repair.tcl`) that build revision 2 and, with `ECO_PREFIX=rel21`, release 2.1, whose extractions `extract_vias.tcl` and `cut_resistance.tcl` make with the kit's via resistances |
 | `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, stage figures against sign-off, hand-off views), the generators of the correlation and margin tables, and eight diagnostics (RC paths, RC neighbours, net detours, hold cells, view timing, clock tree measure, clock power, an ECO's net changes) |
 | `signoff/` | The sign-off configurations of release 1.0 (`stixel.toml`), revision 2 (`stixel_rev2.toml`) and release 2.1 (`stixel_rel21.toml`), the specification's limits and pending items |
 | `doc/` | Specification, interface, integration notes, design review, correlation and margin tables, and the release notes |
@@ -360,25 +362,27 @@ with `signoff run --early` on its netlist. A rehearsal of `.ci/run`
 on a fresh clone of 05b9e1b, with an empty HOME, passed in about 66 minutes
 at the lowest priority beside run 025's sign-off and run 026's route.
 
-`make signoff` builds release 1.0 from the checkout to GDS, and then runs two
-lists of steps side by side, each in its own folders. The first runs the
-flow's own results on release 1.0's run, which the ECOs keep: RC fit, check
-and paths (`rc-fit`, `rc-check`, `rc-paths`) and stage margins (`margins`).
-The second builds revision 2 by its ECO (`rev2-gds`) and release 2.1 by its
-ECO on that (`rel21-gds`), then runs `signoff run signoff/stixel_rel21.toml`
-in both modes (`rel21-signoff-full`), compares the finishing stage's timing
-with sign-off's (`rel21-stage-signoff`), writes and checks the hand-off views
-(`rel21-views`, `rel21-view-timing`), and runs the project's own scripts on
-release 2.1: scan flush, four-state simulation, floorplan and SLVT checks on
-the final database, shift-mode IR drop, the ECO's net changes, the model's
-tests, the bench's stray-start sweep (`rel21-strays`) and the proofs that the
-bench's surviving mutants change no port (`rel21-prove-mutants`). Each step
-runs, and the target fails if any failed, as it does while `rc_fit` and
-`margins` stand.
-In run 024, on a machine slower than before, release 1.0's GDS took 3 h 42
-min from an empty folder (2 h 30 min of it in the route stage) and revision
-2's ECO about 36 minutes. Release 2.1's ECO, with its three repair rounds,
-took 78 minutes in run 025.
+`make signoff` builds all three releases from the checkout and checks
+release 2.1. While it builds release 1.0 to GDS, it runs release 2.1's
+checks of its sources: the model's tests, the four-state simulation, the
+bench's stray-start sweep (`rel21-strays`) and the proofs that the bench's
+surviving mutants change no port (`rel21-prove-mutants`). Once release 1.0's
+GDS is built, the flow's own results on release 1.0's run, which the ECOs
+keep, run beside the rest: RC fit, check and paths (`rc-fit`, `rc-check`,
+`rc-paths`) and stage margins (`margins`). Revision 2 is built by its ECO
+(`rev2-gds`) and release 2.1 by its ECO on that (`rel21-gds`). Then
+`signoff run signoff/stixel_rel21.toml` runs in both modes
+(`rel21-signoff-full`) and the finishing stage's timing is compared with
+sign-off's (`rel21-stage-signoff`), while beside them the hand-off views are
+written and checked (`rel21-views`, `rel21-view-timing`) and the scan flush,
+floorplan and SLVT checks, shift-mode IR drop and the ECO's net changes run
+on release 2.1's final database. Each step runs, a step that lacks its GDS
+is printed as failed, and the target fails if any failed, as it does while
+`rc_fit` and `margins` stand. In run 024, on a machine slower than before,
+release 1.0's GDS took 3 h 42 min from an empty folder (2 h 30 min of it in
+the route stage), and in run 026, beside another run, 4 h 30 min. Revision
+2's ECO took 36 to 46 minutes and release 2.1's 61 minutes (run 026), and
+release 2.1's sign-off about an hour (run 027).
 
 Release 1.0's and revision 2's own sign-off and scripts stay in the tree as
 callable targets outside `make signoff` and CI: `signoff-full`,
@@ -391,7 +395,7 @@ configurations gave SIGNOFF PASS.
 After a run, `make handoff-tables RUN=NNN` writes `doc/correlation.rst` and
 `doc/margins.rst` from the build folder, and `make runs/layout.png` makes the
 layout picture from release 2.1's finishing-stage image with ImageMagick (the
-picture above is from run 025).
+picture above is from run 027).
 `make net-detours` measures clock-gate enable nets and high-fanout stages on
 the final database. `make clock-measure` gives, for the tree, global-route
 and final databases at SS and FF, the insertion and skew of each clock, the
