@@ -209,7 +209,8 @@ clean-flow:
 # Function (lock, design, bench, mutants, coverage) of release 1.0 and of release 2.1's
 # patched copy, the model's own tests on both, the flow through global placement with its
 # checks, sign-off's early look at the placed database, and release 2.1's synthesis with the
-# early look at its netlist.
+# early look at its netlist. CI runs them with make -j2: the flow's chain comes first, so
+# that the function checks fill the other slot beside it.
 SIGNOFF_CONFIG := signoff/stixel.toml
 SIGNOFF_CORES := 8
 
@@ -224,7 +225,7 @@ signoff-function:
 signoff-early: $(RESULTS)/5_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-ci: test-model rel21-test-model signoff-function rel21-function ci-flow signoff-early rel21-early
+ci: ci-flow signoff-early rel21-early test-model rel21-test-model signoff-function rel21-function
 
 # Revision 2 sources
 # The patches in eco/ applied to a copy of the RTL, SRAM models, bench, model, case

@@ -351,7 +351,7 @@ a link to a folder elsewhere.
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make -j2 --output-sync=target ci
 
 It runs the model's own tests on release 1.0's model and on release 2.1's,
 `signoff run --only lock,design,bench,mutants,coverage` on
