@@ -462,3 +462,13 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0
      - 7,211
      - 51,581
+   * - :doc:`028_signoff_steps_side_by_side`
+     - b69e34a
+     - make signoff on run 027's built folder, its steps side by side: only the pending ``rc_fit`` and ``margins`` steps fail; release 2.1 sign-off PASS (31 checks)
+     - +23.1
+     - 0.0
+     - +5.9 (FF)
+     - not run
+     - 0
+     - 7,211
+     - 51,581
