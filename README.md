@@ -153,11 +153,12 @@ Release 2.1 (run 027):
   session stopped (run 026 record). From an empty folder the run needs about
   3 h 40 min to 4 h 30 min for release 1.0's GDS (runs 024 and 026), 46 and
   61 minutes for the two ECOs and about an hour for sign-off, so it must
-  start at the beginning of a session. `make signoff` now runs release 2.1's source
-  checks beside release 1.0's build and its layout checks beside its
-  sign-off, which takes them off that path; the order was tried with a stub
-  make, not yet in a real run. It fails in any case while `rc_fit` and
-  `margins` stand.
+  start at the beginning of a session. `make signoff` now runs release 2.1's
+  source checks beside release 1.0's build and its layout checks beside its
+  sign-off, which takes them off that path. On run 027's built folder (run
+  028, b69e34a) it rebuilt nothing, took 73 minutes, gave SIGNOFF PASS on
+  release 2.1 with 31 checks (`record` 17 of 17) and passed every own script
+  but the steps of `rc_fit` and `margins`, which fail as pending.
 - The flow's extraction of releases 1.0 and 2.0 took every via as a short,
   since the technology LEF gives the cut layers no resistance. Their
   finishing stages' figures agreed with sign-off's within 4 ps all the same,
