@@ -36,7 +36,9 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/stixel/base
 RTL_FILES := rtl/stx_pkg.sv $(filter-out rtl/stx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NETLIST := $(RESULTS)/1_synth.v
 
-ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's synthesis runs one job at a time: under make -j its yosys steps ran twice side by side
+# and one read the other's half-written mem.json.
+ORFS_MAKE := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
   SDC_FILE=$(abspath $(SDC_FILE)) NUM_CORES=$(NUM_CORES)
 
