@@ -198,10 +198,9 @@ Release 2.1 (run 027):
   a rare condition; an endpoint that reads a register only the new netlist
   has is taken as changed. Sign-off's equivalence check of the final netlist
   against release 2.1's synthesized netlist passed in run 027.
-- A rehearsal of `.ci/run` on a fresh clone of 05b9e1b with an empty HOME
-  passed in about 66 minutes, at the lowest priority beside run 025's
-  sign-off and run 026's detailed route. No rehearsal ran alone on this
-  machine, so whether CI meets the 20-minute aim is not known.
+- CI's rehearsal on a fresh clone of 08b0541 took 1,279 s alone, just over the
+  20-minute aim. Its flow stages took 844 s of it (synthesis to global
+  placement, 8 threads each).
 - The comment on `rst_n` in `constraints/stixel.sdc` names only the ready
   outputs as gated by the pin. The SDC is an input of release 1.0's frozen
   flow, so it was left as it is; it is true of release 2.1.
@@ -359,9 +358,11 @@ It runs the model's own tests on release 1.0's model and on release 2.1's,
 `signoff/stixel.toml` and on `signoff/stixel_rel21.toml` (the patched copy),
 the flow through global placement with the floorplan, scan and SLVT checks,
 `signoff run --early` on the placed database, and release 2.1's synthesis
-with `signoff run --early` on its netlist. A rehearsal of `.ci/run`
-on a fresh clone of 05b9e1b, with an empty HOME, passed in about 66 minutes
-at the lowest priority beside run 025's sign-off and run 026's route.
+with `signoff run --early` on its netlist. With `-j2` the flow's chain and
+release 2.1's synthesis run beside the function checks; ORFS's own make runs
+one job at a time. A rehearsal of `.ci/run` on a fresh clone of 08b0541, with an
+empty HOME and nothing else running, passed in 1,279 s; with every step one
+after another (33af39b) it took 2,252 s.
 
 `make signoff` builds all three releases from the checkout and checks
 release 2.1. While it builds release 1.0 to GDS, it runs release 2.1's
