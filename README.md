@@ -35,10 +35,13 @@ release 2.1 passes. It is not yet released, because `make signoff` from an
 empty build folder has not run on this configuration (see Open items). The
 specification and interface describe release 2.1.
 
-Main builds release 1.0 again: its flow stages and their make rules have
-their 2e93c98 content, and runs 022, 023, 024 and 026 rebuilt run 018's
-final database from an empty build folder, byte for byte (`6_final.odb` MD5
-6165c6fd...), and runs 022 to 026 release 2.0's from it (MD5 bcd5c3f2...). In run 022,
+Main builds release 1.0 again: its flow stages have their 2e93c98 content
+but for release 2.1's via resistances in the finishing stage, which release
+1.0 does not set, and runs 022, 023, 024 and 026 rebuilt run 018's final
+database from an empty build folder, byte for byte (`6_final.odb` MD5
+6165c6fd...), and runs 022 to 026 release 2.0's from it (MD5 bcd5c3f2...).
+Run 027 ran both finishing stages again under the changed stage and got the
+same two files. In run 022,
 `signoff run signoff/stixel.toml` gave **SIGNOFF PASS** on release 1.0 with 30
 checks, and `signoff run signoff/stixel_rev2.toml` gave **SIGNOFF PASS** on
 revision 2 with 30 checks (its `[frozen]` check, goals and 18 faults among
