@@ -31,8 +31,8 @@ resistances, as sign-off does. Run 027's ECO meets timing at both corners,
 `signoff run signoff/stixel_rel21.toml --record` gave **SIGNOFF PASS** on its
 layout with 30 checks (33af39b holds its figures), the finishing stage's
 figures equal sign-off's, and every one of the project's own scripts on
-release 2.1 passes. It is not yet released, because `make signoff` from an
-empty build folder has not run on this configuration (see Open items). The
+release 2.1 passes. The release waits for `make signoff` from an empty
+build folder, which has not run on this configuration (see Open items). The
 specification and interface describe release 2.1.
 
 Main builds release 1.0 again: its flow stages have their 2e93c98 content
