@@ -145,10 +145,11 @@ Two things change at the ports:
 Open
 ----
 
-- ``make signoff`` from an empty build folder has not run on this
-  configuration. Run 026 (on 870234e) rebuilt the three releases byte for
-  byte, with run 025's layout of release 2.1, and gave SIGNOFF PASS on it;
-  that layout's stage comparison failed, and its later steps did not end.
+- Run 029, ``make signoff`` from an empty build folder on 978bb33, rebuilt
+  the three releases byte for byte, this layout among them, and gave SIGNOFF
+  PASS on it with 31 checks; of the project's own steps, only the pending
+  ones and the model's tests failed, the last because the machine lacked
+  pytest. Run 030 repeats the target with pytest installed.
 - The README's open items give the rest: the word that can leave at the end
   of the first reset cycle, the views' ``res_tvalid`` arc, the new flops'
   scan wires, and the limits of the resynchronization rule.

@@ -31,9 +31,12 @@ resistances, as sign-off does. Run 027's ECO meets timing at both corners,
 `signoff run signoff/stixel_rel21.toml --record` gave **SIGNOFF PASS** on its
 layout with 30 checks (33af39b holds its figures), the finishing stage's
 figures equal sign-off's, and every one of the project's own scripts on
-release 2.1 passes. The release waits for `make signoff` from an empty
-build folder, which has not run on this configuration (see Open items). The
-specification and interface describe release 2.1.
+release 2.1 passes. Run 029, `make signoff` from an empty build folder on
+978bb33, rebuilt all three releases byte for byte and gave SIGNOFF PASS on
+release 2.1 with 31 checks, but besides the pending steps the model's tests
+failed, since that machine lacked pytest, so the release waits for run 030,
+which repeats it (see Open items). The specification and interface describe
+release 2.1.
 
 Main builds release 1.0 again: its flow stages have their 2e93c98 content
 but for release 2.1's via resistances in the finishing stage, which release
@@ -148,20 +151,15 @@ as shorts) is in its record; run 024's version of release 2.1, which gated
 
 Release 2.1 (run 027):
 
-- `make signoff` from an empty build folder has not run on this
-  configuration, so release 2.1 is not released. Run 026 (on 870234e) was the
-  last: it rebuilt all three releases byte for byte, run 025's layout of
-  release 2.1 among them, and gave SIGNOFF PASS on it with 30 checks, but its
-  stage comparison failed and its later steps had not ended when that
-  session stopped (run 026 record). From an empty folder the run needs about
-  3 h 40 min to 4 h 30 min for release 1.0's GDS (runs 024 and 026), 46 and
-  61 minutes for the two ECOs and about an hour for sign-off, so it must
-  start at the beginning of a session. `make signoff` now runs release 2.1's
-  source checks beside release 1.0's build and its layout checks beside its
-  sign-off, which takes them off that path. On run 027's built folder (run
-  028, b69e34a) it rebuilt nothing, took 73 minutes, gave SIGNOFF PASS on
-  release 2.1 with 31 checks (`record` 17 of 17) and passed every own script
-  but the steps of `rc_fit` and `margins`, which fail as pending.
+- Release 2.1 is not released. Run 029, `make signoff` from an empty build
+  folder on 978bb33 (3 h 11 min), rebuilt the three final databases byte for
+  byte (release 2.1's MD5 887c0f4b..., run 027's) and gave SIGNOFF PASS on
+  release 2.1 with 31 checks, `lock` and `record` among them. Every own
+  step passed but the pending ones (`rc-fit`, `rc-check`, `margins`) and the
+  model's tests (`rel21-test-model`), which failed with `No module named
+  pytest` on a machine without it; run again in the same folder with pytest
+  installed, they gave 109 passed. Run 030 repeats the whole target from an
+  empty folder on 978bb33 with pytest installed (run 029 record).
 - The flow's extraction of releases 1.0 and 2.0 took every via as a short,
   since the technology LEF gives the cut layers no resistance. Their
   finishing stages' figures agreed with sign-off's within 4 ps all the same,
@@ -383,11 +381,12 @@ written and checked (`rel21-views`, `rel21-view-timing`) and the scan flush,
 floorplan and SLVT checks, shift-mode IR drop and the ECO's net changes run
 on release 2.1's final database. Each step runs, a step that lacks its GDS
 is printed as failed, and the target fails if any failed, as it does while
-`rc_fit` and `margins` stand. In run 024, on a machine slower than before,
-release 1.0's GDS took 3 h 42 min from an empty folder (2 h 30 min of it in
-the route stage), and in run 026, beside another run, 4 h 30 min. Revision
-2's ECO took 36 to 46 minutes and release 2.1's 61 minutes (run 026), and
-release 2.1's sign-off about an hour (run 027).
+`rc_fit` and `margins` stand. In run 029 the whole target took 3 h 11 min
+from an empty folder: release 1.0's GDS 1 h 33 min (58 minutes of it in the
+route stage), revision 2's ECO 24 minutes, release 2.1's 34 minutes and its
+sign-off beside the layout checks 40 minutes. On the slower machine of runs
+024 to 028, release 1.0's GDS took 3 h 42 min (run 024) and release 2.1's
+sign-off about an hour (run 027).
 
 Release 1.0's and revision 2's own sign-off and scripts stay in the tree as
 callable targets outside `make signoff` and CI: `signoff-full`,
