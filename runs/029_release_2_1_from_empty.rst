@@ -76,3 +76,16 @@ cause outside the project: the machine had no pytest. After
 same build folder gave ``109 passed``. That is a second command, not the one
 run from an empty folder, so run 030 repeats ``make signoff`` from an empty
 folder on 978bb33 with pytest installed.
+
+Release run
+-----------
+
+After release 1.0's route, ``signoff run signoff/stixel_rel21.toml --release
+--out build/signoff/release_rel21 -j 4`` ran on this build folder's layout
+(02:43 to 03:44, beside run 030's ECOs)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2627 s
+    PASS  faults       24 of 24 items passed, 1048 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stixel_rel21: 31 passed; not applicable: antenna, rebuilt, levels
