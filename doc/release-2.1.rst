@@ -145,11 +145,14 @@ Two things change at the ports:
 Open
 ----
 
-- Run 029, ``make signoff`` from an empty build folder on 978bb33, rebuilt
-  the three releases byte for byte, this layout among them, and gave SIGNOFF
-  PASS on it with 31 checks; of the project's own steps, only the pending
-  ones and the model's tests failed, the last because the machine lacked
-  pytest. Run 030 repeats the target with pytest installed.
+- Runs 029 and 030, ``make signoff`` from an empty build folder on 978bb33,
+  rebuilt the three releases byte for byte, this layout among them, and gave
+  SIGNOFF PASS on it with 31 checks, and the release run on run 029's layout
+  passed with 31 checks. Each run failed one own step beyond the pending
+  ones: the model's tests on a machine without pytest (run 029), and the
+  hand-off views in a race between their sessions (run 030), which the
+  flow's Liberty copy is now written to avoid. ``make signoff`` from an empty
+  folder has not run with that change.
 - The README's open items give the rest: the word that can leave at the end
   of the first reset cycle, the views' ``res_tvalid`` arc, the new flops'
   scan wires, and the limits of the resynchronization rule.

@@ -54,10 +54,13 @@ proc timer_view { lib } {
     return $lib
   }
   file mkdir [file dirname $copy]
-  set stream [open $copy.partial w]
+  # Sessions that run side by side (the hand-off views) may write the same copy at once, so
+  # each writes a file of its own and renames it into place.
+  set partial $copy.partial.[pid]
+  set stream [open $partial w]
   puts -nonewline $stream $text
   close $stream
-  file rename -force $copy.partial $copy
+  file rename -force $partial $copy
   return $copy
 }
 

@@ -13,7 +13,8 @@ The target started at 22:04:16 UTC and ended at 01:15:31 (3 h 11 min), with
 exit status 2. Release 1.0's stages took::
 
     synth 79 s, floorplan 11 s, pdn 60 s, scan 65 s, place 276 s,
-    cts 291 s, route 3,505 s, finish 120 s
+    cts 291 s, route 3,505 s, the ECO stage's two rounds on the routed
+    database 1,105 s, finish 120 s
 
 Its GDS was written at 23:37 (1 h 33 min in), revision 2's ECO's at 00:01
 (24 minutes later) and release 2.1's at 00:35 (34 minutes later); release

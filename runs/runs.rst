@@ -482,3 +482,13 @@ stage figure comes from sessions that load one corner, as sign-off does.
      - 0
      - 7,211
      - 51,581
+   * - :doc:`030_release_2_1_from_empty_again`
+     - 978bb33
+     - make signoff from an empty build folder, again: all three releases rebuilt byte for byte; release 2.1 sign-off PASS (31 checks); the pending steps and the views (a race between their sessions) fail
+     - +23.1
+     - 0.0
+     - +5.9 (FF)
+     - not run
+     - 0
+     - 7,211
+     - 51,581

@@ -31,18 +31,21 @@ resistances, as sign-off does. Run 027's ECO meets timing at both corners,
 `signoff run signoff/stixel_rel21.toml --record` gave **SIGNOFF PASS** on its
 layout with 30 checks (33af39b holds its figures), the finishing stage's
 figures equal sign-off's, and every one of the project's own scripts on
-release 2.1 passes. Run 029, `make signoff` from an empty build folder on
-978bb33, rebuilt all three releases byte for byte and gave SIGNOFF PASS on
-release 2.1 with 31 checks, but besides the pending steps the model's tests
-failed, since that machine lacked pytest, so the release waits for run 030,
-which repeats it (see Open items). The specification and interface describe
-release 2.1.
+release 2.1 passes. Runs 029 and 030, `make signoff` from an empty build
+folder on 978bb33, rebuilt all three releases byte for byte and gave SIGNOFF
+PASS on release 2.1 with 31 checks, but each failed one own step beyond the
+pending ones (run 029 the model's tests, for want of pytest; run 030 the
+hand-off views, in a race that the flow's Liberty copy is now written to
+avoid, a change not yet run), so the release waits for one more such run (see Open items). The specification
+and interface describe release 2.1.
 
 Main builds release 1.0 again: its flow stages have their 2e93c98 content
 but for release 2.1's via resistances in the finishing stage, which release
-1.0 does not set, and runs 022, 023, 024 and 026 rebuilt run 018's final
-database from an empty build folder, byte for byte (`6_final.odb` MD5
-6165c6fd...), and runs 022 to 026 release 2.0's from it (MD5 bcd5c3f2...).
+1.0 does not set, and the temporary file name of the register Liberty copy
+in `flow/common.tcl`, and runs 022, 023, 024, 026, 029 and 030 rebuilt run
+018's final database from an empty build folder, byte for byte (`6_final.odb`
+MD5 6165c6fd...), and release 2.0's from it (MD5 bcd5c3f2...), all before
+that name changed.
 Run 027 ran both finishing stages again under the changed stage and got the
 same two files. In run 022,
 `signoff run signoff/stixel.toml` gave **SIGNOFF PASS** on release 1.0 with 30
@@ -151,15 +154,20 @@ as shorts) is in its record; run 024's version of release 2.1, which gated
 
 Release 2.1 (run 027):
 
-- Release 2.1 is not released. Run 029, `make signoff` from an empty build
-  folder on 978bb33 (3 h 11 min), rebuilt the three final databases byte for
-  byte (release 2.1's MD5 887c0f4b..., run 027's) and gave SIGNOFF PASS on
-  release 2.1 with 31 checks, `lock` and `record` among them. Every own
-  step passed but the pending ones (`rc-fit`, `rc-check`, `margins`) and the
-  model's tests (`rel21-test-model`), which failed with `No module named
-  pytest` on a machine without it; run again in the same folder with pytest
-  installed, they gave 109 passed. Run 030 repeats the whole target from an
-  empty folder on 978bb33 with pytest installed (run 029 record).
+- Release 2.1 is not released: `make signoff` from an empty build folder
+  has not passed every own step but the pending ones in one run. Runs 029
+  and 030 (978bb33, 3 h 11 min and 3 h 21 min) each rebuilt the three final
+  databases byte for byte (release 2.1's MD5 887c0f4b..., run 027's) and
+  gave SIGNOFF PASS on release 2.1 with 31 checks, `lock` and `record` among
+  them, and the release run (`--release`) on run 029's layout gave SIGNOFF
+  PASS with 31 checks. Run 029 failed the model's tests on a machine without
+  pytest (109 passed once it was installed); run 030 failed `rel21-views`:
+  its 18 sessions start at once, and the six TT sessions wrote the same
+  register Liberty copy through one temporary name (run 030 record). The
+  copy in `flow/common.tcl` now writes a temporary file per process. That
+  change has not run: it alters every flow stage's stamp, so the next
+  `make signoff` rebuilds all three releases and must start from an empty
+  folder at the beginning of a session.
 - The flow's extraction of releases 1.0 and 2.0 took every via as a short,
   since the technology LEF gives the cut layers no resistance. Their
   finishing stages' figures agreed with sign-off's within 4 ps all the same,
