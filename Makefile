@@ -227,7 +227,13 @@ signoff-function:
 signoff-early: $(RESULTS)/5_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-ci: ci-flow signoff-early rel21-early test-model rel21-test-model signoff-function rel21-function
+# The register Liberty copy that side-by-side sessions (the hand-off views) make at once
+.PHONY: check-timer-view-race
+check-timer-view-race:
+	RACE_DIR=$(BUILD)/timer_view_race FLOW_HOME=$(FLOW_HOME) scripts/check_timer_view_race.sh flow/common.tcl
+
+ci: ci-flow signoff-early rel21-early test-model rel21-test-model signoff-function rel21-function \
+  check-timer-view-race
 
 # Revision 2 sources
 # The patches in eco/ applied to a copy of the RTL, SRAM models, bench, model, case

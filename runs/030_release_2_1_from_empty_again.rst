@@ -90,3 +90,10 @@ stamp hashes ``flow/common.tcl``, and it rebuilt release 1.0 from synthesis
 until it was stopped in the route stage. So this build folder no longer
 holds run 030's release 1.0 stages as the run left them, and ``make
 signoff`` from an empty folder has not run with the change.
+
+``scripts/check_timer_view_race.sh`` (``make check-timer-view-race``, part of
+``make ci``) starts 18 Tcl sessions at once on ``timer_view`` alone, as the
+views do, and compares the copy with one made alone. On 978bb33's
+``flow/common.tcl`` it failed (12 of 18 sessions, ``error renaming
+...partial``; 12 to 14 of 18 in three earlier tries by hand); on the changed
+file it passed, 18 of 18, with the copy equal to the one made alone.

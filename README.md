@@ -164,8 +164,9 @@ Release 2.1 (run 027):
   pytest (109 passed once it was installed); run 030 failed `rel21-views`:
   its 18 sessions start at once, and the six TT sessions wrote the same
   register Liberty copy through one temporary name (run 030 record). The
-  copy in `flow/common.tcl` now writes a temporary file per process. That
-  change has not run: it alters every flow stage's stamp, so the next
+  copy in `flow/common.tcl` now writes a temporary file per process, and
+  `make check-timer-view-race` (in CI) fails on the old file and passes on
+  the new one. The flow has not run with the change: it alters every flow stage's stamp, so the next
   `make signoff` rebuilds all three releases and must start from an empty
   folder at the beginning of a session.
 - The flow's extraction of releases 1.0 and 2.0 took every via as a short,
@@ -345,7 +346,7 @@ The clock tree rebuild (runs 019 to 021, last at commit 2226571):
 | `constraints/` | The SDC for the flow and both sign-off modes |
 | `tech/` | The technology set-up script |
 | `flow/` | The ORFS synthesis settings and our own OpenROAD stages, with the ECO stages (`rev2_cones.py`, `rev2_patch.tcl`, `rev2_repair.tcl`) that build revision 2 and, with `ECO_PREFIX=rel21`, release 2.1, whose extractions `extract_vias.tcl` and `cut_resistance.tcl` make with the kit's via resistances |
-| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, stage figures against sign-off, hand-off views), the generators of the correlation and margin tables, and eight diagnostics (RC paths, RC neighbours, net detours, hold cells, view timing, clock tree measure, clock power, an ECO's net changes) |
+| `scripts/` | Checks that sign-off does not make (floorplan, SLVT share, scan flush, four-state simulation, RC fit, stage margins, stage figures against sign-off, hand-off views, the register Liberty copy made by sessions side by side), the generators of the correlation and margin tables, and eight diagnostics (RC paths, RC neighbours, net detours, hold cells, view timing, clock tree measure, clock power, an ECO's net changes) |
 | `signoff/` | The sign-off configurations of release 1.0 (`stixel.toml`), revision 2 (`stixel_rev2.toml`) and release 2.1 (`stixel_rel21.toml`), the specification's limits and pending items |
 | `doc/` | Specification, interface, integration notes, design review, correlation and margin tables, and the release notes |
 | `runs/` | The run table, run records, `signoff.csv` and the layout picture |
@@ -367,7 +368,8 @@ It runs the model's own tests on release 1.0's model and on release 2.1's,
 `signoff/stixel.toml` and on `signoff/stixel_rel21.toml` (the patched copy),
 the flow through global placement with the floorplan, scan and SLVT checks,
 `signoff run --early` on the placed database, and release 2.1's synthesis
-with `signoff run --early` on its netlist. With `-j2` the flow's chain and
+with `signoff run --early` on its netlist, and `check-timer-view-race`, which
+makes the register Liberty copy from 18 sessions at once. With `-j2` the flow's chain and
 release 2.1's synthesis run beside the function checks; ORFS's own make runs
 one job at a time. A rehearsal of `.ci/run` on a fresh clone of 08b0541, with an
 empty HOME and nothing else running, passed in 1,279 s; with every step one
