@@ -208,9 +208,9 @@ Release 2.1 (run 027):
   a rare condition; an endpoint that reads a register only the new netlist
   has is taken as changed. Sign-off's equivalence check of the final netlist
   against release 2.1's synthesized netlist passed in run 027.
-- CI's rehearsal on a fresh clone of 08b0541 took 1,279 s alone, just over the
-  20-minute aim. Its flow stages took 844 s of it (synthesis to global
-  placement, 8 threads each).
+- CI's rehearsal on a fresh clone of f285176 took 1,008 s alone, within the
+  20-minute aim on this machine; on the slower machine before, 08b0541 took
+  1,279 s, its flow stages 844 s of it.
 - The comment on `rst_n` in `constraints/stixel.sdc` names only the ready
   outputs as gated by the pin. The SDC is an input of release 1.0's frozen
   flow, so it was left as it is; it is true of release 2.1.
@@ -371,9 +371,9 @@ the flow through global placement with the floorplan, scan and SLVT checks,
 with `signoff run --early` on its netlist, and `check-timer-view-race`, which
 makes the register Liberty copy from 18 sessions at once. With `-j2` the flow's chain and
 release 2.1's synthesis run beside the function checks; ORFS's own make runs
-one job at a time. A rehearsal of `.ci/run` on a fresh clone of 08b0541, with an
-empty HOME and nothing else running, passed in 1,279 s; with every step one
-after another (33af39b) it took 2,252 s.
+one job at a time. A rehearsal of `.ci/run` on a fresh clone of f285176, with an empty HOME and
+nothing else running, passed in 1,008 s on the machine of runs 029 and 030
+(on the slower machine before it, 1,279 s for 08b0541).
 
 `make signoff` builds all three releases from the checkout and checks
 release 2.1. While it builds release 1.0 to GDS, it runs release 2.1's
