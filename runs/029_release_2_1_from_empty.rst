@@ -2,7 +2,7 @@ Run 029: make signoff from an empty build folder on release 2.1
 ================================================================
 
 Run 029 is ``make signoff`` on 978bb33 from an empty build folder, in a
-worktree of its own inside the project's folder, so that sign-off's ``lock``
+checkout of its own inside the project's folder, so that sign-off's ``lock``
 check had the locked files to compare. It ran on a new machine of the same
 kind (15 cores, 47 GB), about 2.5 times faster than the one of runs 024 to
 028, with nothing else running. An earlier start of the same run, on the

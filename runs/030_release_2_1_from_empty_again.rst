@@ -2,7 +2,7 @@ Run 030: make signoff from an empty build folder on release 2.1, again
 ======================================================================
 
 Run 030 repeats run 029: ``make signoff`` on 978bb33 from an empty build
-folder, in a worktree of its own inside the project's folder, on the same
+folder, in a checkout of its own inside the project's folder, on the same
 machine, now with pytest installed. From 02:43 to 03:44, while its route had
 ended and its ECOs ran, the release run of run 029's layout ran beside it
 with 4 threads (run 029 record); nothing else ran.
@@ -85,7 +85,7 @@ renamed by another failed. In run 029 the same race passed, so the failure
 depends on timing. Each session now writes a temporary file named by its
 process number (``flow/common.tcl``). That change has not run: a try of
 ``make -o build/rel21/flow/results/6_final.gds rel21-views`` with it copied
-into this worktree did not hold the stages back, since every flow stage's
+into this checkout did not hold the stages back, since every flow stage's
 stamp hashes ``flow/common.tcl``, and it rebuilt release 1.0 from synthesis
 until it was stopped in the route stage. So this build folder no longer
 holds run 030's release 1.0 stages as the run left them, and ``make

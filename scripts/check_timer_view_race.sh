@@ -17,7 +17,7 @@ FLOW_BUILD=$work/alone LIB=$lib tclsh "$work/run.tcl" > "$work/alone.out" 2>&1 \
   || { echo "TIMER VIEW RACE FAIL: the copy made alone failed"; cat "$work/alone.out"; exit 1; }
 reference=$(cat "$work/alone.out")
 for i in $(seq 18); do
-  ( FLOW_BUILD=$work/shared LIB=$lib timeout 120 tclsh "$work/run.tcl" > "$work/$i.out" 2>&1
+  ( FLOW_BUILD=$work/together LIB=$lib timeout 120 tclsh "$work/run.tcl" > "$work/$i.out" 2>&1
     echo $? > "$work/$i.rc" ) &
 done
 wait
@@ -25,7 +25,7 @@ failed=0
 for i in $(seq 18); do
   [ "$(cat "$work/$i.rc" 2>/dev/null)" = 0 ] || { failed=$((failed + 1)); head -n 1 "$work/$i.out"; }
 done
-copy=$work/shared/liberty/$(basename "$lib")
+copy=$work/together/liberty/$(basename "$lib")
 if ! cmp -s "$copy" "$reference"; then
   echo "TIMER VIEW RACE FAIL: the copy made side by side differs from the one made alone"; exit 1
 fi
